@@ -42,6 +42,20 @@ define run_equivalence
 	tools/eqcheck/prove.sh 2>&1 | tee $(EQ_DIR)/$(or $(7),$(1))/prove.log
 endef
 
+# Judge the crossings of the top netlist register by register with the control
+# rule on: netlist, folder, constraints, black boxes, macros, clocks, sources.
+# The synthesized top is the default, since the layout reads it.
+CROSSINGS_NETLIST ?= $(SYNTH_DIR)/stb_top/stb_top.v
+CROSSINGS_DIR ?= $(EQ_DIR)/crossings
+define run_crossings
+	@mkdir -p $(2)
+	set -o pipefail; CROSS_TOP=stb_top CROSS_NETLIST='$(1)' CROSS_LAID_OUT='$(SYNTH_DIR)/stb_top/stb_top.v' \
+	CROSS_DIR='$(2)' CROSS_SDC='$(3)' CROSS_BLACKBOXES='$(4)' CROSS_MACROS='$(5)' CROSS_CLOCKS='$(6)' \
+	CROSS_RTL='$(7)' CROSS_THREADS='$(EQ_THREADS)' CROSS_BUDGET_S='$(EQ_BUDGET_S)' SYNTH_FLAVOURS='$(SYNTH_FLAVOURS)' \
+	GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
+	tools/eqcheck/crossings.sh 2>&1 | tee $(2)/crossings.log
+endef
+
 # Elaborate both levels and refuse what the chip rules bar: models, sources
 define run_lint
 	$(GATESYN) lint --top stb_top --top stb_lane --rules chip $(addprefix --ours ,$(1)) $(2)

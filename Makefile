@@ -84,6 +84,10 @@ $(EQ_DIR)/stb_lane_placed/inputs.sha: digests $(LANE_BUILD)/place.v
 $(EQ_DIR)/stb_lane_placed/passed: $(EQ_DIR)/stb_lane_placed/inputs.sha
 	$(call run_equivalence,stb_lane,$(LANE_BUILD)/place.v,core_clk tx_clk,,,$(LANE_RTL),stb_lane_placed)
 
+# Judge the crossings of the top netlist with the control rule on
+eq-crossings:
+	$(call run_crossings,$(CROSSINGS_NETLIST),$(CROSSINGS_DIR),constraints/stb_top.func.sdc,stb_lane,fakeram_256x64 $(LANE_VIEW),core_clk rast_clk ctl_clk tx_clk[0] tx_clk[1] tx_clk[2] tx_clk[3],$(TOP_RTL))
+
 # Run the checks of every landing: model, benches, own tests, the lane's
 # flow through placement with its proof, early sign-off and the floorplan
 SIGNOFF := signoff

@@ -13,6 +13,7 @@ DIGEST := flow/hash_inputs.sh
 include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # List the sources of each level, the package first. The top reads the lane
 # for its ports alone, so the lane's own units stay out of the top's inputs.

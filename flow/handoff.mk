@@ -119,3 +119,25 @@ $(eval $(call readme_rule,stb_top,$(HANDOFF_TOP_LAYOUT)))
 # Open every view and hold its pins and arcs to the netlist
 handoff-check:
 	tests/handoff/run.sh $(HANDOFF)
+
+# Measure the clock arrival of every endpoint group at SS and write the table.
+# A copy with a 150 ps offset seeded on one group must fail the 120 ps limit.
+OFFSETS := $(BUILD)/offsets
+
+offsets_command = set -o pipefail; PLATFORM_DIR='$(HANDOFF_PLATFORM)' HANDOFF_DESIGN=$(1) HANDOFF_CORNER=SS \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_MACRO_LIBS='$(3)' HANDOFF_ODB=$(2)/final.odb \
+  HANDOFF_SPEF=$(2)/final.spef HANDOFF_SDC=constraints/$(1).func.sdc OFFSETS_OUT=$(OFFSETS)/$(1)$(4).csv \
+  OFFSETS_SEED='$(5)' $(PNR) -exit -no_init tests/offsets/offsets.tcl 2>&1 | tee $(OFFSETS)/$(1)$(4).log \
+  | grep '^offsets:\|^OFFSETS'
+
+offsets:
+	@mkdir -p $(OFFSETS)
+	$(call offsets_command,stb_lane,$(HANDOFF_LANE_LAYOUT),,,)
+	$(call offsets_command,stb_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BANK_LIB) $(HANDOFF_LANE_LAYOUT)/views/stb_lane_SS.lib,,)
+	@echo "offsets: a copy with 150 ps seeded on the bank clock pins must fail"
+	@if $(call offsets_command,stb_top,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BANK_LIB),_seeded,bank_clock 150); then \
+	  echo "offsets: the seeded offset was not caught"; exit 1; fi
+	@grep -q '^offsets: scheduled offsets beyond 120.0 ps: bank_clock 150 ps' $(OFFSETS)/stb_top_seeded.log
+	@echo "offsets: the seeded offset was caught, as it must be"
+	python3 tests/offsets/format_offsets.py --lane $(OFFSETS)/stb_lane.csv --top $(OFFSETS)/stb_top.csv \
+	  --lane-layout $(HANDOFF_LANE_LAYOUT) --top-layout $(HANDOFF_TOP_LAYOUT) --out doc/offsets.rst

@@ -1,0 +1,340 @@
+Integrating Hexastyle-STB
+=========================
+
+Hexastyle-STB is a hard block of 448.000 x 91.260 um in ASAP7 that takes the
+rasterizer's dose stream on its south edge and sends four pattern streams to
+the serializer bank on its north edge, at 1.0 GHz. You place it as one cell,
+``stb_top``. The four lanes (``u_lane0`` to ``u_lane3``, each a hardened
+``stb_lane``) and the eight ``fakeram_256x64`` banks are already inside it,
+merged into its GDS, so you instantiate nothing else.
+
+The function, ports and registers are given in the specification and the
+interface description. This guide covers what you need to place, power,
+clock and time the block on the chip.
+
+Every figure below names the run or layout that gave it. Unless another run
+is named, the layout is the kept final layout of the last build: the top's
+``final.odb`` with SHA-256 ``3802e387bd78...`` and the lane's with
+``fd77783dc6c7...``. The figures will be refreshed from the final run.
+
+Instantiating the block
+-----------------------
+
+Instantiate ``stb_top`` from its netlist or from its Liberty and LEF views,
+which ``make handoff`` writes (section Views and corners). The block has 904
+signal port bits and the two supplies ``VDD`` and ``VSS`` (handoff of the
+kept layouts, view check). Its netlist holds the lanes and banks as
+instances, so a flat run of your own reads the lane's netlist and SPEF
+for each of the four copies as well.
+
+Outline and pins
+----------------
+
+==================  ========================================================
+Item                Value
+==================  ========================================================
+Outline             448.000 x 91.260 um (4.9:1), origin at the lower left
+Orientation         R0 only, because the north pin order follows the
+                    serializers from west to east
+Signal pins         M5, 0.024 x 0.084 um, on the north and south edges
+Supply pins         M9 straps over the whole height (section Power)
+Lanes inside        at x = 6.912, 116.928, 226.944 and 336.960 um,
+                    y = 45.696 um, each 104 x 42 um
+Banks inside        along the south edge, y = 0.576 um, two under each lane
+==================  ========================================================
+
+The 528 north pins are the pattern ports, ``tx_clk[3:0]`` and
+``tx_rst_n[3:0]``. The 376 south pins are the dose stream, the flash
+handshake, the register port, the other clocks and resets, and the scan
+ports. The counts come from the top's abstract written by the handoff of the
+kept layouts.
+
+=====================================  ==============================  ====================
+South pins                             From west to east (um)          Clock
+=====================================  ==============================  ====================
+``ctl_clk``, ``ctl_rst_n``, ``reg_*``  3.3 to 116.8                    ``ctl_clk``
+``dose_data[255:0]``                   35.2 to 410.8, slice *L* under  ``rast_clk``
+                                       lane *L*
+``core_clk``, ``rast_clk``, their      221.0 to 221.9                  ``core_clk``,
+resets, ``dose_valid``,                                                ``rast_clk``
+``dose_ready``, ``flash_*``
+``scan_en``, ``scan_in``,              9.3 to 353.3                    each chain's clock
+``scan_out``
+=====================================  ==============================  ====================
+
+North pin order
+~~~~~~~~~~~~~~~
+
+Above lane *L* stand 132 pins in the order of the lane's own north edge
+(Pattern pin order, section North edge of the lane), with ``pat_data`` read
+as ``patL_data``, ``tx_clk`` as ``tx_clk[L]`` and ``tx_rst_n`` as
+``tx_rst_n[L]``. Each beam's 16 ticks are adjacent and in tick order, so
+your serializer's shift register for a beam can sit over its own pins.
+
+===========  =================================  =========================
+Position     Pins above lane *L*                Content
+===========  =================================  =========================
+0 to 63      ``patL_data[0]`` to ``[63]``       beams 0 to 3, ticks 0 to 15
+64           ``patL_first``                     first word of a flash
+65           ``patL_valid``                     a word is sent
+66           ``tx_clk[L]``                      serializer clock
+67           ``tx_rst_n[L]``                    serializer reset
+68 to 131    ``patL_data[64]`` to ``[127]``     beams 4 to 7, ticks 0 to 15
+===========  =================================  =========================
+
+The pitch is 0.768 um (16 M5 tracks), and a pin that would land on a supply
+strap moves by a few tracks without changing the order. Above lane 0 the
+pins run from 8.208 um (``pat0_data[0]``) to 108.840 um
+(``pat0_data[127]``), with ``tx_clk[0]`` at 58.896 um. Each further lane
+adds 110.016 um, up to 438.888 um for ``pat3_data[127]`` (top abstract from
+the handoff of the kept layouts). The floorplan check, which CI runs on
+the placed top, fails unless every lane's north pins stand in this order
+from west to east.
+
+Clocks
+------
+
+Every clock enters on its own port. All pairs are asynchronous, and the
+block bounds its own crossings, so you add no exception between them.
+
+=============  ========  ===================  ====================================
+Clock          Period    Port                 Reaches
+=============  ========  ===================  ====================================
+``core_clk``   1.0 ns    south, 221.9 um      top logic, banks and all lanes
+``rast_clk``   1.6 ns    south, 221.7 um      intake write side
+``ctl_clk``    20 ns     south, 4.9 um        register port
+``tx_clk[L]``  1.0 ns    north, above lane L  read side of lane *L*'s pattern FIFO
+=============  ========  ===================  ====================================
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The block's clock trees are built and closed. You balance your own clock
+tree against the insertion delay inside the block, which the Liberty views
+give as clock tree paths. The figures below are at the lowest input slew,
+rising edge, without derate, from the views of the handoff of the kept
+layouts, in ps. ``core_clk`` also clocks the banks, whose timing view is
+typical only, so its figures are estimates.
+
+==========================  ==============  ==============  ==============
+Clock pin                   SS              TT              FF
+==========================  ==============  ==============  ==============
+``core_clk`` (estimate)     321.6 to 396.4  241.6 to 291.4  187.4 to 247.4
+``rast_clk``                261.4 to 331.5  191.4 to 227.0  149.1 to 174.3
+``ctl_clk``                 127.5 to 136.0  91.9 to 97.6    71.8 to 76.8
+``tx_clk[L]``               69.3 to 108.7   53.9 to 92.3    46.0 to 84.2
+==========================  ==============  ==============  ==============
+
+With the late derate of 1.05 at SS, the whole sign-off run of the top
+(run record Top sign-off) gives mean register latencies of 390.6 ps for
+``core_clk``, 316.5 ps for ``rast_clk`` and 149.9 ps for ``ctl_clk``. The
+endpoint groups, from the banks to the reset synchronizers, are listed with
+their measured arrivals in Clock offsets. No offset is scheduled in either
+level.
+
+Skew window
+~~~~~~~~~~~
+
+Every ``core_clk`` sink of the block, the lanes' registers included, is
+meant to arrive inside one 100 ps window at SS with the late derate, planned
+at 290 to 390 ps, with no scheduled offset (specification, section Clock
+trees and latency budget). The clock targets script measured 371.5 to
+433.2 ps on the final layouts with the lanes linked in, a spread of 61.6 ps
+inside the 100 ps target, but the top's sinks reach 433.2 ps against their
+350 ps cap (section Known misses). The skew within each domain is 49.5 ps
+(whole sign-off run of the top, limit 80 ps), and the port skew is 33.1 ps
+on ``rast_clk`` at SS.
+
+The port budgets count from the block's mean register arrival, about
+390 ps after its ``core_clk`` pin at SS. Clock your own flash handshake
+registers about that late, or take the difference from your side of the
+budget. Each ``tx_clk[L]`` comes from its serializer with no relation to
+``core_clk``.
+
+Resets
+------
+
+Every domain has an active-low reset port that is asynchronous to its clock.
+The block synchronizes each one internally with two flops and resets every
+register synchronously, so its clock must run while the reset is held.
+
+===============  ==============================  =======================================
+Reset            Minimum length                  Effect of this reset alone
+===============  ==============================  =======================================
+``rast_rst_n``   8 ``rast_clk`` cycles           ``dose_ready`` is 0 and the transfer
+                                                 counter clears, so the next transfer is
+                                                 the first of a flash
+``core_rst_n``   32 ``core_clk`` cycles          slots, sequencer, totalizer, registers
+                                                 and lane pipelines reset, ``dose_ready``
+                                                 and ``flash_rdy`` are 0
+``tx_rst_n[L]``  32 ``tx_clk[L]`` cycles, with   lane *L*'s read side discards its words,
+                 ``tx_clk[L]`` running           the other lanes go on
+``ctl_rst_n``    8 ``ctl_clk`` cycles            ``reg_ack`` is 0, a pending access is
+                                                 abandoned
+===============  ==============================  =======================================
+
+At power-up, and whenever you apply the resets together, hold all of them
+low together for at least 8 ``ctl_clk`` cycles (160 ns) with every clock
+running. That clears every FIFO pointer. No register has an asynchronous reset, so the outputs are unknown
+until the reset synchronizer of their domain has acted. Each reset input is
+bounded inside the block as an asynchronous crossing (800 ps from the port
+to the first synchronizer stage), so you need no timing on it beyond its
+minimum length.
+
+Port budgets
+------------
+
+The budgets are the block's share of each port path, counted from the mean
+clock arrival at the block's port registers. Inputs are assumed driven by
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 10 fF. Your side must launch
+inputs early enough, and capture outputs late enough, to fit in the rest of
+the period.
+
+==========================================  ===========  ==================  ==================
+Ports                                       Clock        func max, min (ps)  shift max, min (ps)
+==========================================  ===========  ==================  ==================
+``dose_data``, ``dose_valid`` (in)          rast_clk     750, 50             4,000, 0
+``dose_ready`` (out)                        rast_clk     750, 0              4,000, 0
+``flash_go`` (in), ``flash_rdy``,           core_clk     500, 0              4,000, 0
+``flash_last``, ``flash_alarm`` (out)
+``reg_*`` (in and out)                      ctl_clk      10,000, 0           4,000, 0
+``patL_*`` (out)                            tx_clkL      450, -50            4,000, 0
+``scan_en`` (in)                            core_clk     500, 0              4,000, 0
+``scan_in[c]``, ``scan_out[c]``             chain clock  500, 0              4,000, 0
+resets (in)                                 none         as crossings        as crossings
+==========================================  ===========  ==================  ==================
+
+The handoff writes each mode's constraints as the block was closed, with
+every budget resolved against a named reference register (section Views and
+corners). The closest output at SS in the functional mode had 16.9 ps of
+slack, and the closest setup end inside the block 11.0 ps (run record Top
+sign-off). Paths through the banks use their typical view with a 10%
+derate, so those slacks are estimates.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+each inside one clock domain, so no lockup latch is needed. Chain *c* of
+lane *L* is chain 4 + 3\ *L* + *c*. Some chains invert, because the kit's scan
+flip-flop has only an inverted output. The lengths below come from the scan
+trace of the final layouts in the scan shift simulation.
+
+==============  ================  ==========  =========
+Chains          Clock             Flops each  Polarity
+==============  ================  ==========  =========
+0               ``core_clk``      1,120       true
+1               ``core_clk``      1,121       inverted
+2               ``rast_clk``      1,052       true
+3               ``ctl_clk``       61          inverted
+4 + 3L, 5 + 3L  ``core_clk``      1,732       true
+6 + 3L          ``tx_clk[L]``     155         inverted
+==============  ================  ==========  =========
+
+In the shift mode you hold ``scan_en`` at 1 and run every clock port at
+10 ns or slower. Every chain then shifts and every clock gate is open through
+its test enable. In the functional mode ``scan_en`` must be 0 and
+``scan_in`` is ignored. ``scan_en`` is static and is timed against
+``core_clk`` with the budget above.
+
+Power
+-----
+
+The block carries its own grid. Standard-cell rows have M1 and M2
+followpins, M7 straps land on the lanes' M6 supply pins, and an M8 and M9
+mesh spans the whole outline. Its supply pins are the M9 straps, 1.6 um
+wide over the whole height: ``VDD`` at x = 10.24 + 15\ *k* um and ``VSS`` at
+2.74 + 15\ *k* um (top abstract from the handoff of the kept layouts).
+
+Feed the block from a micro-bump array at a 30 um pitch in three rows,
+centered at y = 15.63, 45.63 and 75.63 um, the lowest over the bank strip.
+The pads alternate ``VDD`` and ``VSS`` in a checkerboard, each 12 um pad
+centered between a ``VSS`` and a ``VDD`` strap. The first row starts with a
+``VDD`` pad at x = 7.29 um, and each row holds 15 pads. The sign-off's
+static drop check fed the grid at five points on each pad's own strap, 225
+in all.
+
+The static drop budget is 3% of the supply for each rail, shared as 2.5%
+for the top and 0.5% inside a lane. You keep the chip's grid from your bumps
+to these pads within what is left of your own budget.
+
+==========  ===========  =================  ===================================
+Rail        Share        Measured           Run
+==========  ===========  =================  ===================================
+Top VDD     2.5%         2.08% (14.6 mV)    whole sign-off run of the top
+Top VSS     2.5%         2.22% (15.6 mV)    whole sign-off run of the top
+Lane        0.5%         0.48% (3.3 mV)     whole sign-off run of the lane
+==========  ===========  =================  ===================================
+
+The top's drop assumes 4 mW for every bank, since the banks have no power
+view, so the top's figures are estimates. The same run gives 74.2 mW for
+the block at TT on the workload, of which 68.1 mW is in the banks and lanes
+(estimate).
+
+Routing layers and keep-outs
+----------------------------
+
+Inside the block, signals use M1 to M7 at the top and M1 to M5 in the
+lanes, and M8 and M9 carry the supply. The abstract blocks every layer from
+M1 to M9 over the whole outline, so you route nothing over the block. Reach
+the signal pins on M5 from outside the north and south edges, and the
+supply straps from the bumps above. The east and west edges have no pins.
+
+Views and corners
+-----------------
+
+``make handoff`` builds the views from the final layouts into
+``build/handoff/stb_top/`` and ``build/handoff/stb_lane/``, and
+``make handoff-check`` opens each of them and holds its pins and arcs to the
+netlist. Each folder has a README with its files, where they came from and
+their clock tree paths. The handoff of the kept layouts took 12 s.
+
+==========================  ===============================================
+File                        Content
+==========================  ===============================================
+``stb_top.gds``             layout merged with the lanes and the banks
+``stb_top.lef``             abstract, pins on M5, supplies on M9
+``stb_top_SS.lib``,         timing model at each corner, each written in a
+``_TT.lib``, ``_FF.lib``    session that loaded that corner alone
+``stb_top.v``               final netlist
+``stb_top.spef``            extracted wires of the final layout
+``stb_top.func.sdc``,       the constraints of each mode as the block was
+``stb_top.shift.sdc``       closed, budgets resolved
+==========================  ===============================================
+
+The timing models were written from the functional constraints without
+their driving cells, and without derates, so that you apply your own
+driver and on-chip variation. The banks keep the part of their 10% derate
+beyond the chip's 5%. The models leave out path exceptions with
+``-through`` or ``-to``, so they can be tighter than the block. The kit's
+extraction rules have one process corner, so the one SPEF serves SS, TT and
+FF, as it does at sign-off.
+
+Known misses
+------------
+
+The block is not signed off. These items stand open in the sign-off's list
+of open items, with the figures of the runs named.
+
+=================================  ===================================================
+Item                               Figure and run
+=================================  ===================================================
+Gate simulation of the             10 of 12 tests fail, only on the register port,
+synthesized netlist                while all 12 pass on the final netlist (whole
+                                   sign-off run of the top). The cause is not found.
+M4 spacing at the banks' pin       350 markers of the 40 nm rule in 90 of 450
+edges                              windows, from the bank's own abstract, whose M4
+                                   supply bar ends 24 nm from a pin (whole sign-off
+                                   run of the top)
+Clock insertion at the top         ``core_clk`` sinks 433.2 ps and ``rast_clk``
+                                   378.2 ps at SS with the late derate, against a
+                                   350 ps cap (clock targets script)
+Hold buffers                       11.52% of the top's cell area and 8.07% of the
+                                   lane's, against under 8% (target scripts)
+Top utilization at the start       31.0% against the planned 52%, since the banks
+                                   stand in their drawn orientation (top floorplan)
+=================================  ===================================================
+
+Note that the first item concerns the synthesized netlist only. The final
+netlist that you receive passes every test, and equivalence ties it to the
+synthesized netlist and the RTL.

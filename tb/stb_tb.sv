@@ -662,11 +662,15 @@ module stb_tb;
     while (reg_lock)
       @(posedge ctl_clk);
     reg_lock = 1;
+
+    // Drive the port a quarter period after the edge. An assignment at the
+    // edge itself races the registers that sample it in a zero-delay netlist.
     @(posedge ctl_clk);
-    reg_req <= 1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    #(ctl_period / 4.0);
+    reg_req = 1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
     reg_active = 1;
     reg_active_write = write;
     cycles = 0;
@@ -681,10 +685,11 @@ module stb_tb;
     read_data = reg_rdata;
     if (!in_core_reset && cycles > reg_access_cycles_max)
       reg_access_cycles_max = cycles;
-    reg_req <= 0;
-    reg_we <= 1'($urandom_range(1));
-    reg_addr <= 8'($urandom);
-    reg_wdata <= $urandom;
+    #(ctl_period / 4.0);
+    reg_req = 0;
+    reg_we = 1'($urandom_range(1));
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
     cycles = 0;
     do begin
       @(posedge ctl_clk);
@@ -1259,7 +1264,7 @@ module stb_tb;
     rast_quiet_to = rast_edges + int'(8.0 * ctl_period / rast_period) - 1;
     ctl_quiet_from = ctl_edges + 4;
     ctl_quiet_to = ctl_edges + 8;
-    reg_req <= 0;
+    reg_req = 0;
     repeat (8) @(posedge ctl_clk);
     @(negedge ctl_clk);
     core_rst_n = 1;
@@ -1575,10 +1580,11 @@ module stb_tb;
     for (int f = 0; f < 4; f++)
       plan(random_flash(f % 3));
     @(posedge ctl_clk);
-    reg_req <= 1;
-    reg_we <= 1;
-    reg_addr <= ADDR_MARGIN;
-    reg_wdata <= 32'h123;
+    #(ctl_period / 4.0);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = ADDR_MARGIN;
+    reg_wdata = 32'h123;
     reg_active = 1;
     reg_active_write = 1;
     @(posedge ctl_clk);
@@ -1586,7 +1592,7 @@ module stb_tb;
     note("ctl_clk reset with a MARGIN write pending");
     ctl_rst_n = 0;
     in_ctl_reset = 1;
-    reg_req <= 0;
+    reg_req = 0;
     ctl_quiet_from = ctl_edges + 4;
     ctl_quiet_to = ctl_edges + 8;
     repeat (8) @(posedge ctl_clk);

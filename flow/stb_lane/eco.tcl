@@ -6,8 +6,10 @@ set lane_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
 set reports $build/reports
 
-# Time the route on its extracted wires
-read_spef $build/route.spef
+# Time the route on its extracted wires, read into every corner
+foreach timing_corner $lane_corners {
+  read_spef -corner $timing_corner $build/route.spef
+}
 report_clock_trees route $reports/route_clocks.rpt
 set timing [report_stage_timing route $reports/route_timing.rpt]
 
@@ -41,7 +43,11 @@ if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || $limit_faults >
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 12 -skip_pin_swap -skip_gate_cloning
+  # Repair hold at every corner with 3 ps beyond the constraints' 10 ps of
+  # uncertainty. Earlier stages keep 8 ps, since the routed wires read hold up
+  # to 10 ps worse than their estimates, and 3 ps there left global routing
+  # over capacity at the tracker's edge.
+  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
   region_adopt_cells
   detailed_placement
   global_connect
@@ -74,7 +80,9 @@ puts "eco: wrote $build/final.odb, final.def and final.v"
 # Extract the final layout and report it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach timing_corner $lane_corners {
+  read_spef -corner $timing_corner $build/final.spef
+}
 check_constraints
 report_clock_trees final $reports/final_clocks.rpt
 report_stage_timing final $reports/final_timing.rpt

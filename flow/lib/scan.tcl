@@ -137,6 +137,36 @@ proc serpentine_order {insts columns} {
   return $ordered
 }
 
+# Put each synchronizer's second stage right behind its first stage, so that
+# the first stage's output reaches no scan input but its own second stage's
+proc pair_synchronizer_stages {flops first_pattern} {
+  set block [ord::get_db_block]
+  set seconds [dict create]
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string match $first_pattern $name]} {
+      set partner [$block findInst [string map {stage1 stage2} $name]]
+      if {$partner eq "NULL" || [lsearch -exact $flops $partner] < 0} {
+        error "scan: no second stage beside $name"
+      }
+      dict set seconds $name $partner
+    }
+  }
+  set partners [dict values $seconds]
+  set ordered {}
+  foreach inst $flops {
+    if {[lsearch -exact $partners $inst] >= 0} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend ordered [dict get $seconds [$inst getName]]
+    }
+  }
+  puts "scan: [dict size $seconds] synchronizers stitched first stage to second"
+  return $ordered
+}
+
 # Stitch the scan flops into chains by location. Each entry of the plan gives
 # a clock port and the chain numbers of its domain, which share the domain's
 # flops evenly from west to east.
@@ -164,7 +194,8 @@ proc scan_stitch_chains {plan in_port out_port sync_first_pattern} {
     error "scan: [llength $strays] flops have no chain"
   }
 
-  # Order each domain and cut it into its chains
+  # Order each domain and cut it into its chains, never between the two
+  # stages of a synchronizer
   set lengths {}
   dict for {port chains} $plan {
     if {![dict exists $domains $port]} {
@@ -172,13 +203,21 @@ proc scan_stitch_chains {plan in_port out_port sync_first_pattern} {
     }
     set flops [dict get $domains $port]
     set columns [expr {max(2, 2 * round($width / 8.0))}]
-    set ordered [serpentine_order $flops $columns]
+    set ordered [pair_synchronizer_stages [serpentine_order $flops $columns] $sync_first_pattern]
     set count [llength $ordered]
     set chain_count [llength $chains]
+    set starts {}
+    for {set index 0} {$index <= $chain_count} {incr index} {
+      set start [expr {$index * $count / $chain_count}]
+      while {$start > 0 && $start < $count && [string match $sync_first_pattern [[lindex $ordered [expr {$start - 1}]] getName]]} {
+        incr start
+      }
+      lappend starts $start
+    }
     for {set index 0} {$index < $chain_count} {incr index} {
       set chain [lindex $chains $index]
-      set first [expr {$index * $count / $chain_count}]
-      set last [expr {($index + 1) * $count / $chain_count - 1}]
+      set first [lindex $starts $index]
+      set last [expr {[lindex $starts [expr {$index + 1}]] - 1}]
       set members [lrange $ordered $first $last]
 
       # Move a synchronizer's first stage off the end of the chain

@@ -17,6 +17,8 @@ LANE_FOOTPRINT := $(TOP_OUT)/footprint/stb_lane.lef
 TOP_LANE_LEF := $(or $(wildcard $(LANE_VIEWS)/stb_lane.lef),$(LANE_FOOTPRINT))
 TOP_LANE_LIB := $(firstword $(wildcard $(LANE_VIEWS)/stb_lane_SS.lib $(LANE_VIEWS)/stb_lane_ss.lib))
 TOP_LANE_GDS := $(BUILD)/stb_lane/final.gds
+TOP_LANE_CLOCKS := $(BUILD)/stb_lane/reports/final_clocks.rpt
+TOP_LANE_LIB_FF := $(LANE_VIEWS)/stb_lane_FF.lib
 PIN_ORDER := $(wildcard doc/pin_order.rst)
 LANE_PLACED_DEF ?= $(BUILD)/stb_lane/place.def
 
@@ -24,7 +26,7 @@ TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/checks.tcl flow/lib/timing.tcl
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_OUT) NUM_CORES=$(or $(2),$(TOP_THREADS)) \
   SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_LAYOUT_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
-  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB)
+  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) LANE_CLOCK_REPORT=$(TOP_LANE_CLOCKS)
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top eco-top gds-top sram-access image-top \
   image-top-routed check-floorplan check-stage-faults
@@ -62,18 +64,18 @@ $(TOP_OUT)/place.sha: digests $(TOP_OUT)/floorplan.odb
 
 $(TOP_OUT)/cts.sha: digests $(TOP_OUT)/place.odb
 	@$(DIGEST) $@ $(TOP_OUT)/place.odb $(TOP_LAYOUT_SDC) $(TOP_SHIFT_SDC) constraints/stb_top.crossings.sdc \
-	  $(TOP_LANE_LIB) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl
+	  $(TOP_LANE_LIB) $(TOP_LANE_LIB_FF) $(TOP_LANE_CLOCKS) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl
 
 $(TOP_OUT)/grt.sha: digests $(TOP_OUT)/cts.odb
 	@$(DIGEST) $@ $(TOP_OUT)/cts.odb $(TOP_LAYOUT_SDC) constraints/stb_top.crossings.sdc \
-	  $(TOP_LANE_LIB) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/grt.tcl
+	  $(TOP_LANE_LIB) $(TOP_LANE_LIB_FF) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/grt.tcl
 
 $(TOP_OUT)/route.sha: digests $(TOP_OUT)/grt.odb
 	@$(DIGEST) $@ $(TOP_OUT)/grt.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
 
 $(TOP_OUT)/eco.sha: digests $(TOP_OUT)/route.odb
 	@$(DIGEST) $@ $(TOP_OUT)/route.odb $(TOP_LAYOUT_SDC) $(TOP_SHIFT_SDC) constraints/stb_top.crossings.sdc \
-	  $(TOP_LANE_LIB) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/eco.tcl
+	  $(TOP_LANE_LIB) $(TOP_LANE_LIB_FF) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/eco.tcl
 
 $(TOP_OUT)/gds.sha: digests $(TOP_OUT)/final.def
 	@$(DIGEST) $@ $(TOP_OUT)/final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS) $(TOP_FLOW)/gds.py
@@ -137,8 +139,9 @@ LANE_START_ODB := $(BUILD)/stb_lane/floorplan.odb
 LANE_START_DEF := $(TOP_OUT)/lane_floorplan.def
 
 # Hold both levels to the floorplan and scan targets
-# A copy with one bank turned R90 must fail the orientation check, which shows
-# that the check sees it.
+# A copy with one bank turned R90 must fail the orientation check, and the top
+# without its pending list must fail its start utilization, which shows that
+# the check sees both.
 FLOORPLAN_CHECK := python3 tests/floorplan/check_floorplan.py
 TOP_CHECK_LEFS := $(addprefix --lef ,$(PLATFORM_LEFS) $(TOP_LANE_LEF))
 check-floorplan: $(TOP_OUT)/place.odb
@@ -158,6 +161,17 @@ check-floorplan: $(TOP_OUT)/place.odb
 	  echo "check_floorplan: a bank turned R90 fails the orientation check, as it must"; \
 	else \
 	  echo "check_floorplan: a bank turned R90 was not caught"; turned=1; \
+	fi; \
+	: > $(TOP_OUT)/no_pending; \
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_OUT)/place.def --start-def $(TOP_OUT)/floorplan.def \
+	  $(TOP_CHECK_LEFS) --flow $(TOP_FLOW) --pin-order doc/pin_order.rst --pending $(TOP_OUT)/no_pending \
+	  > $(TOP_OUT)/no_pending.check || true; \
+	if grep -q "^FAIL utilization" $(TOP_OUT)/no_pending.check; then \
+	  echo "check_floorplan: the top's start fails against 52% once its pending row is gone, as it must"; \
+	elif grep -q "^PASS utilization" $(TOP_OUT)/no_pending.check; then \
+	  echo "check_floorplan: the top's start meets its planned utilization"; \
+	else \
+	  echo "check_floorplan: a start utilization missing its pending row was not caught"; turned=1; \
 	fi; \
 	$(FLOORPLAN_CHECK) --level lane --def $(LANE_PLACED_DEF) --start-def $(LANE_START_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	  --flow flow/stb_lane --pin-order doc/pin_order.rst || lane=$$?; \

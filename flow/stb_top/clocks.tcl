@@ -1,9 +1,19 @@
 # Top clock reports
 
-# Return the mean of the early and late rising arrivals at a pin
+# Return the mean of the early and late rising arrivals at a pin, at the
+# slow corner where several are loaded
 proc pin_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
+  if {[llength [sta::scenes]] > 1} {
+    sta::redirect_string_begin
+    report_arrival -scene SS -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+      error "clocks: no rising arrival at [get_full_name $pin]"
+    }
+  } else {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+  }
   expr {($early + $late) / 2.0}
 }
 

@@ -1,6 +1,7 @@
-# Top clock trunk and trees
+# Top clock trunks and trees
 
 set start_database $::env(RESULTS_DIR)/place.odb
+set top_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 set reports $results/reports
@@ -41,13 +42,18 @@ proc clock_pin {inst} {
   return $pin
 }
 
-# Return the mean arrival at a list of instances' clock pins
-proc mean_arrival {insts} {
+# Return the mean arrival at a list of clock pins
+proc mean_arrival {pins} {
   set sum 0.0
-  foreach inst $insts {
-    set sum [expr {$sum + [pin_arrival [clock_pin $inst]]}]
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
   }
-  expr {$sum / max([llength $insts], 1)}
+  expr {$sum / max([llength $pins], 1)}
+}
+
+# Return the clock pins of a list of registers, gates or banks
+proc clock_pins {insts} {
+  lmap inst $insts {clock_pin $inst}
 }
 
 # Return the registers behind a clock gate
@@ -85,10 +91,10 @@ proc registers_below {insts} {
 # buffer at a time in front of its head pin, and return the new head. Each
 # group is one branch of a tree, so the buffers go where that branch leaves
 # its tap.
-proc pad_branch {name head registers target} {
+proc pad_branch {name head pins target} {
   set block [ord::get_db_block]
   set added 0
-  while {[mean_arrival $registers] < $target - 10.0 && $added < 4} {
+  while {[mean_arrival $pins] < $target - 8.0 && $added < 6} {
     set index 0
     while {[$block findNet ${name}_pad$index] ne "NULL"} {
       incr index
@@ -174,16 +180,38 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Split the core_clk sinks into lane columns, with the borders in the middle
-# of the channels. The banks and lanes come off the net until the tree is built.
+# Sort the core_clk sinks into five columns: one for each lane, with the
+# borders in the middle of the channels, and the central logic between bank
+# pairs 1 and 2, which gets a tap of its own so that no column tree crosses a
+# bank pair. A bank counts by its clock pin, which faces the logic that
+# writes it. The banks and lanes come off the net until the trees are built.
 set core_net [port_net core_clk]
-set column_edges {}
+set channel_edges {}
 for {set index 1} {$index < 4} {incr index} {
   set west_box [[lindex $lanes [expr {$index - 1}]] getBBox]
   set east_box [[lindex $lanes $index] getBBox]
-  lappend column_edges [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $micron}]
+  lappend channel_edges [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $micron}]
 }
-set column_sinks {{} {} {} {}}
+set middle_west [lindex [lindex $pair_edges 1] 1]
+set middle_east [lindex [lindex $pair_edges 2] 0]
+proc sink_column {x} {
+  global channel_edges middle_west middle_east
+  if {$x >= $middle_west - 0.5 && $x <= $middle_east + 0.5} {
+    return middle
+  }
+  set column 0
+  foreach edge $channel_edges {
+    if {$x > $edge} {
+      incr column
+    }
+  }
+  return $column
+}
+set columns {0 1 middle 2 3}
+set column_sinks [dict create]
+foreach column $columns {
+  dict set column_sinks $column {}
+}
 set bank_pins {}
 set gated_nets {}
 foreach iterm [$core_net getITerms] {
@@ -202,27 +230,24 @@ foreach iterm [$core_net getITerms] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
   lassign [inst_center $inst] x
-  set column 0
-  foreach edge $column_edges {
-    if {$x > $edge} {
-      incr column
-    }
-  }
-  lset column_sinks $column [concat [lindex $column_sinks $column] [list $iterm]]
+  dict lappend column_sinks [sink_column $x] $iterm
 }
-puts "clocks: core_clk sinks by column [lmap sinks $column_sinks {llength $sinks}],\
+puts "clocks: core_clk sinks by column [lmap column $columns {llength [dict get $column_sinks $column]}],\
   [llength $bank_pins] banks held apart"
 
-# Build the trunk: a root beside the port, a center buffer at the top of the
-# strip, a branch between each pair of lanes and a tap beside each bank pair,
-# on the side that faces its branch. Mirrored distances keep the wire from the
-# root to every tap equal. The branches and taps are LVT, because an RVT
-# trunk brought the lane pins 15 ps past their window on extracted wires, and
-# an SLVT one 35 ps ahead of it.
-set trunk_master BUFx16f_ASAP7_75t_R
-set branch_master BUFx16f_ASAP7_75t_L
-set tap_master BUFx12f_ASAP7_75t_L
+# Build the core_clk trunk: a root beside the port, a center buffer at the
+# top of the strip, a branch between each pair of lanes, and for each lane a
+# column tap beside its bank pair, on the side that faces the branch, with a
+# driver of its own for the lane pin next to it. Mirrored distances keep the
+# wire from the root to every tap equal. The middle tap hangs on the center
+# buffer. The trunk and the trees are SLVT, because with RVT and LVT buffers
+# the top's registers came 75 ps above their 350 ps cap and the lane pins
+# 50 ps too late for the lane's registers to share the top's window.
+set trunk_master BUFx16f_ASAP7_75t_SL
+set branch_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
 set cell_width 1.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($micron)}]
 set port_box [[$block findBTerm core_clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set center_x [expr {([lindex $lane_pins 1] + [lindex $lane_pins 2]) / 2.0}]
@@ -232,11 +257,14 @@ set trunk_net [clock_net core_clk_trunk]
 set spine_net [clock_net core_clk_spine]
 clock_buffer core_clk_root $trunk_master $core_net $trunk_net $port_x $bottom_row
 clock_buffer core_clk_center $trunk_master $trunk_net $spine_net $center_x $top_row
-set tap_nets {}
+set tap_nets [dict create]
+set lane_nets {}
+set trunk_names {root center}
 foreach branch {0 1} {
   set branch_x [lindex $branch_xs $branch]
   set branch_net [clock_net core_clk_branch$branch]
   clock_buffer core_clk_branch$branch $branch_master $spine_net $branch_net $branch_x $top_row
+  lappend trunk_names branch$branch
   foreach lane [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
     lassign [lindex $pair_edges $lane] west east
     if {[lindex $lane_pins $lane] < $branch_x} {
@@ -246,126 +274,172 @@ foreach branch {0 1} {
     }
     set tap_net [clock_net core_clk_tap$lane]
     clock_buffer core_clk_tap$lane $tap_master $branch_net $tap_net $tap_x $top_row
-    foreach iterm [lindex $column_sinks $lane] {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-    lappend tap_nets [$tap_net getName]
+    set lane_net [clock_net core_clk_lane$lane]
+    clock_buffer core_clk_lane$lane $tap_master $branch_net $lane_net $tap_x [expr {$top_row - $row_height}]
+    lappend trunk_names tap$lane lane$lane
+    dict set tap_nets $lane $tap_net
+    lappend lane_nets $lane_net
     puts [format "clocks: tap %d at %.2f um, branch at %.2f um, lane pin at %.2f um" \
       $lane $tap_x $branch_x [lindex $lane_pins $lane]]
   }
 }
-set trunk_insts [lmap name {root center branch0 branch1 tap0 tap1 tap2 tap3} {$block findInst core_clk_${name}_buf}]
+set middle_net [clock_net core_clk_tap_middle]
+clock_buffer core_clk_tap_middle $tap_master $spine_net $middle_net [expr {$center_x + 2.0}] $top_row
+lappend trunk_names tap_middle
+dict set tap_nets middle $middle_net
+dict for {column tap_net} $tap_nets {
+  foreach iterm [dict get $column_sinks $column] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+puts [format "clocks: middle tap at %.2f um, between %.2f and %.2f um" [expr {$center_x + 2.0}] $middle_west $middle_east]
 
-# Legalize the trunk, then fix it
+# Build the rast_clk trunk along the south edge the same way: a root beside
+# the port, a branch under each pair of lanes and a tap at each intake slice
+# for the four clock gates of its entries. The pointers, synchronizers and
+# other free registers hang on a middle tap beside the root.
+set rast_net [port_net rast_clk]
+set slice_gates {{} {} {} {}}
+set rast_free {}
+foreach iterm [$rast_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [regexp {g_slice\\?\[([0-9])} [$inst getName] match slice]} {
+    lset slice_gates $slice [concat [lindex $slice_gates $slice] [list $iterm]]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  } else {
+    lappend rast_free $iterm
+  }
+}
+puts "clocks: rast_clk gates by slice [lmap gates $slice_gates {llength $gates}], [llength $rast_free] free sinks"
+set port_box [[$block findBTerm rast_clk] getBBox]
+set rast_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set rast_trunk [clock_net rast_clk_trunk]
+clock_buffer rast_clk_root $trunk_master $rast_net $rast_trunk $rast_x $bottom_row
+set rast_names {root}
+set rast_slice_nets {}
+foreach branch {0 1} {
+  set branch_net [clock_net rast_clk_branch$branch]
+  clock_buffer rast_clk_branch$branch $branch_master $rast_trunk $branch_net [lindex $branch_xs $branch] $bottom_row
+  lappend rast_names branch$branch
+  foreach slice [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
+    set gates [lindex $slice_gates $slice]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $gates {
+      lassign [inst_center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $gates]
+    set slice_net [clock_net rast_clk_slice$slice]
+    clock_buffer rast_clk_slice$slice $tap_master $branch_net $slice_net \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    lappend rast_names slice$slice
+    lappend rast_slice_nets $slice_net
+    foreach iterm $gates {
+      $iterm disconnect
+      $iterm connect $slice_net
+    }
+    puts [format "clocks: rast_clk slice %d tap at %.2f um for %d gates" $slice [expr {$sum_x / $count}] $count]
+  }
+}
+set rast_middle [clock_net rast_clk_tap_middle]
+clock_buffer rast_clk_tap_middle $tap_master $rast_trunk $rast_middle [expr {$rast_x + 2.0}] $bottom_row
+lappend rast_names tap_middle
+foreach iterm $rast_free {
+  $iterm disconnect
+  $iterm connect $rast_middle
+}
+
+# Legalize both trunks, then fix them
+set trunk_insts [concat [lmap name $trunk_names {$block findInst core_clk_${name}_buf}] \
+  [lmap name $rast_names {$block findInst rast_clk_${name}_buf}]]
 global_connect
 detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
 
-# Build the trees below the taps, behind the gates and on the other clocks
-foreach clock_name {rast_clk ctl_clk} {
-  foreach iterm [[port_net $clock_name] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
+# Build the trees below the taps, behind the gates and on ctl_clk. The
+# rast_clk slice taps drive their four gates directly.
+foreach iterm [[port_net ctl_clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_nets [concat $tap_nets $gated_nets rast_clk ctl_clk]
+set tree_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $gated_nets rast_clk_tap_middle ctl_clk]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -max_skew 30 -apply_ndr root_only
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -apply_ndr root_only
 puts "clocks: trees built on [llength $tree_nets] nets"
 
 # Hang each bank on the tap of its column, to be delayed to the registers
-# below, and each lane pin on its tap
+# that write it, and each lane pin on its own driver
 foreach iterm $bank_pins {
-  lassign [inst_center [$iterm getInst]] x
-  set column 0
-  foreach edge $column_edges {
-    if {$x > $edge} {
-      incr column
-    }
-  }
-  $iterm connect [$block findNet core_clk_tap$column]
+  set box [$iterm getBBox]
+  set column [sink_column [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]]
+  $iterm connect [dict get $tap_nets $column]
 }
 foreach lane $lanes {
   regexp {([0-9]+)$} [$lane getName] match index
-  [$lane findITerm core_clk] connect [$block findNet core_clk_tap$index]
+  [$lane findITerm core_clk] connect [$block findNet core_clk_lane$index]
 }
 
 # Move the clock gates up onto their taps. The builder puts them at the
 # leaves, under as many levels as the free registers, and their own trees
 # then come on top.
-foreach lane {0 1 2 3} {
-  foreach iterm [lindex $column_sinks $lane] {
+dict for {column tap_net} $tap_nets {
+  foreach iterm [dict get $column_sinks $column] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       $iterm disconnect
-      $iterm connect [$block findNet core_clk_tap$lane]
+      $iterm connect $tap_net
     }
   }
 }
 set_propagated_clock [all_clocks]
-
-# Move the rast_clk gates up onto the net below the root buffer
-set rast_root ""
-foreach iterm [[port_net rast_clk] getITerms] {
-  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set rast_root [[[$iterm getInst] findITerm Y] getNet]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [clock_source_port [$inst findITerm CLK]] eq "rast_clk"} {
-    set iterm [$inst findITerm CLK]
-    $iterm disconnect
-    $iterm connect $rast_root
-  }
-}
 estimate_parasitics -placement
 
 # Split each tree into branches: the free registers below the tree's own
-# root, and each clock gate with its registers
+# root, each clock gate with its registers, and each bank
+proc branch_name {inst} {
+  string map {. _ [ _ ] _ \\ {}} [$inst getName]
+}
 set branches {}
-foreach lane {0 1 2 3} {
-  set tap_net [$block findNet core_clk_tap$lane]
+set tap_list [concat [lmap net [dict values $tap_nets] {list core_clk $net}] \
+  [lmap net $rast_slice_nets {list rast_clk $net}] [list [list rast_clk $rast_middle]]]
+foreach entry $tap_list {
+  lassign $entry clock tap_net
   foreach iterm [$tap_net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "stb_lane"} {
       continue
     }
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-      lappend branches core_clk [string map {. _ [ _ ] _ \\ {}} [$inst getName]] $iterm [list $inst]
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend branches core_clk [string map {. _ [ _ ] _ \\ {}} [$inst getName]] $iterm [gated_registers $inst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "fakeram_256x64"} {
+      lappend branches $clock [branch_name $inst] $iterm [clock_pins [list $inst]]
+    } elseif {[string match ICG* $master_name]} {
+      lappend branches $clock [branch_name $inst] $iterm [clock_pins [gated_registers $inst]]
     } else {
-      lappend branches core_clk core_clk_free${lane}_[llength $branches] $iterm [registers_below [list $inst]]
+      lappend branches $clock ${clock}_free_[llength $branches] $iterm [clock_pins [registers_below [list $inst]]]
     }
   }
 }
-foreach iterm [$rast_root getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend branches rast_clk [string map {. _ [ _ ] _ \\ {}} [$inst getName]] $iterm [gated_registers $inst]
-  } else {
-    lappend branches rast_clk rast_clk_free_[llength $branches] $iterm [registers_below [list $inst]]
+
+# Pad every branch up to the latest one of its clock, so that each clock's
+# top sinks share one window
+set targets [dict create]
+foreach {clock name head pins} $branches {
+  if {[llength $pins]} {
+    set latest [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : 0.0}]
+    dict set targets $clock [expr {max($latest, [mean_arrival $pins])}]
   }
 }
-
-# Pad every branch up to the latest one of its clock, and the core_clk
-# branches at least to 360 ps, since the extracted arrivals come in about
-# 25 ps under this estimate
-set targets [dict create core_clk 360.0]
-foreach {clock name head registers} $branches {
-  if {[llength $registers]} {
-    set latest [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : 0.0}]
-    dict set targets $clock [expr {max($latest, [mean_arrival $registers])}]
-  }
+dict for {clock target} $targets {
+  puts [format "clocks: %s branches padded to %.1f ps" $clock $target]
 }
 
 # Pad in rounds, since each buffer unloads its tap and moves the branches
@@ -373,12 +447,12 @@ foreach {clock name head registers} $branches {
 for {set round 1} {$round <= 4} {incr round} {
   set padded {}
   set added 0
-  foreach {clock name head registers} $branches {
-    if {[llength $registers]} {
-      lassign [pad_branch $name $head $registers [dict get $targets $clock]] head count
+  foreach {clock name head pins} $branches {
+    if {[llength $pins]} {
+      lassign [pad_branch $name $head $pins [dict get $targets $clock]] head count
       incr added $count
     }
-    lappend padded $clock $name $head $registers
+    lappend padded $clock $name $head $pins
   }
   set branches $padded
   puts "clocks: padding round $round added $added buffers"
@@ -386,10 +460,29 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-foreach {clock name head registers} $branches {
-  if {[llength $registers]} {
-    puts [format "clocks: %s at %.1f ps, target %.1f ps" $name [mean_arrival $registers] [dict get $targets $clock]]
+foreach {clock name head pins} $branches {
+  if {[llength $pins]} {
+    puts [format "clocks: %s at %.1f ps, target %.1f ps" $name [mean_arrival $pins] [dict get $targets $clock]]
   }
+}
+
+# Delay each lane pin so that the lane's registers, which the lane's own tree
+# reaches some 220 ps after the pin, land 10 ps after the top's core_clk
+# sinks. Both then fit in the 100 ps window across the hierarchy.
+set channel [open $::env(LANE_CLOCK_REPORT)]
+set lane_report [read $channel]
+close $channel
+if {![regexp {core_clk at SS, \d+ sinks, insertion \S+ to \S+ ps, mean (\S+) ps} $lane_report match lane_latency]} {
+  error "clocks: no core_clk latency in $::env(LANE_CLOCK_REPORT)"
+}
+puts "clocks: lane registers [format %.1f $lane_latency] ps after the lane pin"
+set lane_target [expr {[dict get $targets core_clk] + 10.0 - $lane_latency}]
+foreach lane $lanes {
+  regexp {([0-9]+)$} [$lane getName] match index
+  set pin [get_pins [$lane getName]/core_clk]
+  set driver [$block findInst core_clk_lane${index}_buf]
+  pad_branch core_clk_lane${index}_pin [$driver findITerm A] [list $pin] $lane_target
+  puts [format "clocks: %s/core_clk at %.1f ps, target %.1f ps" [$lane getName] [pin_arrival $pin] $lane_target]
 }
 
 # Legalize the tree cells
@@ -445,8 +538,9 @@ puts "cts: [llength $port_buffers] ports buffered"
 global_connect
 detailed_placement
 
-# Repair setup, then hold. The scan enable's tree is built, so repair may
-# now size and buffer it too.
+# Repair setup, then hold at both corners with 3 ps beyond the constraints'
+# 10 ps of uncertainty. What the routed wires take later is repaired on them.
+# The scan enable's tree is built, so repair may now size and buffer it too.
 [port_net scan_en] setDoNotTouch 0
 foreach inst [$block getInsts] {
   if {[string match scan_en_tree* [$inst getName]]} {
@@ -456,19 +550,15 @@ foreach inst [$block getInsts] {
 }
 repair_design_and_enable 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
-guard_bank_hold
-repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
 puts "cts: functional setup and hold repaired"
 
 # Repair hold on the chains and the ports, which only the shift constraints
-# time, with 35 ps in hand. Their inputs have no minimum delay there, and 5
-# and 20 ps at the slow corner left the dose inputs 5 and 0.5 ps short at
-# the fast one.
+# time, then go back to the functional constraints
 read_sdc_checked $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-guard_bank_hold
-repair_timing -hold -hold_margin 35 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
 report_stage_timing "cts shift" $reports/cts_shift_timing.rpt
 read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

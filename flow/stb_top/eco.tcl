@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 set start_database $::env(RESULTS_DIR)/route.odb
+set top_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 set reports $results/reports
@@ -16,15 +17,13 @@ proc limit_violations {} {
   return $count
 }
 
-# Time the route on its extracted wires, in both modes, with the guard on
-# the banks' hold
-read_spef $results/route.spef
+# Time the route on its extracted wires in both modes and at both corners
+read_spef -corner SS $results/route.spef
+read_spef -corner FF $results/route.spef
 report_top_clocks route $reports/route_clocks.rpt
-guard_bank_hold
 set timing [report_stage_timing route $reports/route_timing.rpt]
 set limit_faults [limit_violations]
 read_sdc_checked $::env(SHIFT_SDC_FILE)
-guard_bank_hold
 set shift [report_stage_timing "route shift" $reports/route_shift_timing.rpt]
 read_sdc_checked $::env(SDC_FILE)
 puts [format "eco: WNS %.1f ps, hold %.1f ps, shift hold %.1f ps, %d limit violations" \
@@ -38,11 +37,11 @@ if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || [dict get $shif
   global_route -start_incremental
   repair_design_and_enable 5
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
-  guard_bank_hold
-  repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
+
+  # Repair hold in both modes with 3 ps beyond the constraints' 10 ps
+  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
   read_sdc_checked $::env(SHIFT_SDC_FILE)
-  guard_bank_hold
-  repair_timing -hold -hold_margin 35 -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
   read_sdc_checked $::env(SDC_FILE)
   detailed_placement
   global_connect
@@ -66,7 +65,8 @@ puts "eco: wrote $results/final.odb, final.def and final.v"
 # Extract the final layout and report it in both modes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_spef -corner SS $results/final.spef
+read_spef -corner FF $results/final.spef
 check_constraints
 report_top_clocks final $reports/final_clocks.rpt
 report_stage_timing final $reports/final_timing.rpt

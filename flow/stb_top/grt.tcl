@@ -1,6 +1,7 @@
 # Top global route
 
 set start_database $::env(RESULTS_DIR)/cts.odb
+set top_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 set reports $results/reports
@@ -32,8 +33,7 @@ report_stage_timing "grt before repair" $reports/grt_before_repair.rpt
 global_route -start_incremental
 repair_design_and_enable 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
-guard_bank_hold
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
 
 # Legalize the repair buffers and route their nets again
 detailed_placement

@@ -23,17 +23,28 @@ if {[info exists start_database]} {
   read_lef $::env(LANE_LEF)
 }
 
-# Read the slow corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Read the slow corner, or the slow and the fast corner where a stage
+# repairs hold. The banks have one typical view, read at both.
+if {![info exists top_corners]} {
+  set top_corners {SS}
+}
+if {[llength $top_corners] > 1} {
+  define_corners {*}$top_corners
+}
+foreach timing_corner $top_corners {
+  set scene [expr {[llength $top_corners] > 1 ? [list -corner $timing_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_*.lib.gz]
+    }
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${timing_corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
+  if {$::env(LANE_LIB) ne ""} {
+    read_liberty {*}$scene [string map [list _SS.lib _${timing_corner}.lib] $::env(LANE_LIB)]
+  }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$::env(LANE_LIB) ne ""} {
-  read_liberty $::env(LANE_LIB)
-}
+puts "setup: corners $top_corners"
 
 # Read the netlist, with the lanes as black boxes
 if {![info exists start_database]} {
@@ -99,15 +110,6 @@ proc fill_rows {} {
   }
   filler_placement -prefix FILLER_ $fillers
   global_connect
-}
-
-# Give the banks' clock pins 50 ps of hold uncertainty beyond the clock's own
-# for hold repair. Their timing view is typical at every corner, so a path
-# into a bank that meets hold by 40 ps at the slow corner still misses it at
-# the fast one, which the flow does not load.
-proc guard_bank_hold {} {
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "lib_pin_name == clk"]
-  set_clock_uncertainty -hold 60 $pins
 }
 
 # Repair slew, capacitance and fanout, the scan enable's tree included. Under

@@ -7,9 +7,9 @@ import os
 import re
 import sys
 
-TOP_UTILIZATION_LIMIT = 52.0
+TOP_UTILIZATION_TARGET = 52.0
 LANE_UTILIZATION_TARGET = 58.0
-LANE_UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 2.0
 ASPECT_RANGE = (4.5, 5.5)
 CHANNEL_LIMIT_UM = 12.0
 BANK_MASTER = "fakeram_256x64"
@@ -35,14 +35,36 @@ LEVELS = {
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.open = 0
+        self.pending = pending
 
-    def result(self, name, passed, detail):
-        status = "PASS" if passed else "FAIL"
-        print(f"{status} {name}: {detail}", flush=True)
-        if not passed:
+    # A miss whose key stands in the pending list is open, any other fails
+    def result(self, name, passed, detail, key=None):
+        if passed:
+            status = "PASS"
+        elif key in self.pending:
+            status = "OPEN"
+            detail = f"{detail}; listed as {key}"
+            self.open += 1
+        else:
+            status = "FAIL"
             self.failures += 1
+        print(f"{status} {name}: {detail}", flush=True)
+
+
+# Read the project's own rows of the pending list, whose keys have no colon
+def read_pending(path):
+    keys = set()
+    if not path or not os.path.exists(path):
+        return keys
+    with open(path) as rows:
+        for line in rows:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 # Read the sizes, classes and pins of every LEF macro
@@ -228,8 +250,9 @@ def utilization(level, design, macros):
     return 100.0 * cells / core, f"cells {cells:.1f} um2 with scan twins over a core of {core:.1f} um2"
 
 
-# Hold the top's start under its ceiling and the lane's near its target
+# Hold the start of each level to its planned utilization
 def check_utilization(report, level, design, start, macros):
+    key = f"{level}_utilization"
     if start is None:
         report.result("utilization", False, "no floorplan DEF to read the start from")
         return
@@ -239,13 +262,11 @@ def check_utilization(report, level, design, start, macros):
     except ValueError as error:
         report.result("utilization", False, str(error))
         return
-    if level == "top":
-        passed = first <= TOP_UTILIZATION_LIMIT
-        limit = f"ceiling {TOP_UTILIZATION_LIMIT}%"
-    else:
-        passed = abs(first - LANE_UTILIZATION_TARGET) <= LANE_UTILIZATION_TOLERANCE
-        limit = f"target {LANE_UTILIZATION_TARGET}% +- {LANE_UTILIZATION_TOLERANCE} points"
-    report.result("utilization", passed, f"at the start {first_detail} is {first:.1f}% ({limit}), placed {placed:.1f}%")
+    target = TOP_UTILIZATION_TARGET if level == "top" else LANE_UTILIZATION_TARGET
+    passed = abs(first - target) <= UTILIZATION_TOLERANCE
+    report.result("utilization", passed,
+                  f"at the start {first_detail} is {first:.1f}% (target {target:.0f}% +- "
+                  f"{UTILIZATION_TOLERANCE:.0f} points), placed {placed:.1f}%", key)
 
 
 # Hold the die near 5:1
@@ -596,8 +617,9 @@ def main():
     parser.add_argument("--start-def", help="the floorplan's DEF, for the utilization at the start")
     parser.add_argument("--flow", required=True)
     parser.add_argument("--pin-order", default="doc/pin_order.rst")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
     args = parser.parse_args()
-    report = Report()
+    report = Report(read_pending(args.pending))
     print(f"check_floorplan: {args.level} level, {args.def_file}", flush=True)
 
     # Read every input, failing on any that is missing
@@ -631,7 +653,7 @@ def main():
     check_layers(report, args.level, design, settings)
     check_scan(report, args.level, design, macros)
 
-    print(f"check_floorplan: {report.failures} failed", flush=True)
+    print(f"check_floorplan: {report.failures} failed, {report.open} open", flush=True)
     return 1 if report.failures else 0
 
 

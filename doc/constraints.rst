@@ -116,20 +116,20 @@ Budgets between the levels
 
 The lane is timed alone with budgets that stand for the top around it. They
 follow from the clock latency window of the specification (section Clock
-latency budget). Top sinks see ``core_clk`` at 320 to 350 ps, and lane
-registers at 370 to 420 ps, so the lane's mean register arrival is about
-395 ps. All figures below are at the slow corner.
+trees and latency budget). Top sinks see ``core_clk`` at 290 to 345 ps, and
+lane registers at 330 to 390 ps, so the lane's mean register arrival is about
+360 ps. All figures below are at the slow corner.
 
 **Lane inputs** (``pb_word``, ``pb_valid``, ``pb_first``, ``pb_ceiling``,
 ``cfg_orders``, ``core_rst_n``, ``scan_en``, ``scan_in[1:0]``). Registers in
-the top's band above the banks launch them at edge 1. These are the capture
-register north of each bank, the flash sequencer and the reset control. A top
+the top's strip beside the banks launch them at edge 1. These are the capture
+register beside each bank, the flash sequencer and the reset control. A top
 sink switches at least 20 ps before the lane's earliest register, and no
 credit is taken for that. Its clock-to-output is about 70 ps, and ``cfg_orders`` travels
 up to 220 um from the sequencer at the south center to lanes 0 and 3, which
 takes up to 380 ps with repeaters. The top's share is therefore 450 ps, and
 the lane keeps 1,000 - 30 - 450 = 520 ps from its pin to the input register.
-The earliest top sink switches 75 ps before the lane mean, and at least 25 ps
+The earliest top sink switches 70 ps before the lane mean, and at least 25 ps
 of clock-to-output and wire follow, so the minimum input delay is -50 ps. The
 lane repairs hold on its input ports against that figure, and those buffers
 count in the lane's hold budget.
@@ -137,12 +137,13 @@ count in the lane's hold budget.
 **Lane outputs to the top** (``prof_tick``, ``prof_valid``, ``lane_status``,
 ``scan_out[1:0]``). The column check adds the four profiles in the cycle after
 ``prof_valid``, and the register file takes ``lane_status`` directly. A top
-sink can switch up to 75 ps before the lane mean, which the lane's outputs
+sink can switch up to 70 ps before the lane mean, which the lane's outputs
 lose. The wire from lanes 0 and 3
 to the column check takes about 150 ps, the four-operand sum about 390 ps and
 the setup about 35 ps. The output delay is therefore 75 + 575 = 650 ps, and
 the lane keeps 320 ps from its register clock to the pin. Every top sink
-switches before the lane's earliest register (350 against 370 ps), so a lane
+switches before the lane's earliest register (the top's tree places the lane
+pin so that the lane's registers land after the top's sinks), so a lane
 output cannot race the top's capture, and the minimum output delay is 0.
 
 **Pattern outputs** (``pat_data``, ``pat_valid``, ``pat_first``,

@@ -173,7 +173,7 @@ Lane ports
 
 All lane inputs except ``tx_clk`` and ``tx_rst_n`` are in the ``core_clk``
 domain, and ``pat_*`` are in the ``tx_clk`` domain. Budgets between the levels
-are derived in the specification, section Clock latency budget: a lane port
+are derived in the specification, section Clock trees and latency budget: a lane port
 register captures top data up to 100 ps after the top's sinks.
 
 ========================  =====  ========  ================================================================

@@ -86,5 +86,5 @@ Stretch       Pins
 
 The plane word enters over the lane's two banks, which the top places under
 the lane centre. The profile leaves at the east end, towards the column check
-at the top's centre for lanes 0 and 1. Lanes 2 and 3 carry it west along the
-band above the banks.
+at the top's centre for lanes 0 and 1. For lanes 2 and 3 it runs west to the
+column check, which the router takes on M6 over the banks.

@@ -240,7 +240,7 @@ Edges count from the ``core_clk`` edge at which a bank samples a read address.
 Edge      Stage
 ========  ==================================================
 0         Bank samples the read address
-1         Top capture register north of the bank
+1         Top capture register beside the lane's west bank
 2         Lane input register (word, first, ceiling)
 3         Population counts and candidate loads, even group
 4         Tracker pick, even group (odd group counts)
@@ -405,17 +405,39 @@ middle, the expander and pattern FIFO along the north edge under the pattern
 pins. Lanes route signals on M1 to M5 and carry supply up to M6. The top routes
 signals on M1 to M7, and M8 and M9 carry power.
 
-Clock latency budget
-~~~~~~~~~~~~~~~~~~~~
+Clock trees and latency budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_clk`` enters at the south center. The top builds a balanced trunk on M7
-and M6 with equal wire to four taps at the lane centers. Every ``core_clk``
-sink at both levels must arrive inside one 100 ps window at SS, so that the
-skew across the hierarchy stays within its 100 ps target without scheduled
-offsets. The window is 320 to 420 ps: top sinks at 320 to 350 ps, lane pins at
-160 to 170 ps, and lane flops 210 to 250 ps after the lane pin (370 to 420 ps
-in all). The lane's own skew then stays under 40 ps, inside its 80 ps target.
-The lane's ``tx_clk`` tree is held to at most 150 ps from its pin.
+``core_clk`` enters at the south center. The top builds its own trunk from
+SLVT buffers at the top row of the bank strip: a root beside the port, a
+center buffer, a branch buffer between each pair of lanes, and for each lane
+a column tap beside its bank pair, on the side that faces the branch, with a
+driver of its own for the lane pin next to it. Mirrored distances keep the
+wire from the root to every tap equal. The central logic between bank pairs 1
+and 2 (sequencer, register file, column check and the writers of the two
+banks whose pins face it) has its own tap on the center buffer, so that no
+column tree crosses a bank pair. A bank hangs on the tap of the column that
+its clock pin faces. Below the taps the trees are built by the tree builder,
+and every branch (a clock gate with its registers, a bank, or the free
+registers of a column) is padded to the latest branch of its clock.
+
+Every ``core_clk`` sink at both levels must arrive inside one 100 ps window at
+SS with the late derate, so that the skew across the hierarchy stays within
+its 100 ps target without scheduled offsets. The window is 290 to 390 ps: top
+sinks at 290 to 345 ps, under the 350 ps cap, lane pins at 115 to 135 ps, and
+lane flops 210 to 250 ps after the lane pin (330 to 390 ps in all). The lane's
+own skew stays under 40 ps, inside its 80 ps target. The lane's ``tx_clk``
+tree is held to at most 150 ps from its pin. The top derives the lane pin's
+target from the lane's own clock report, so that the lane's registers land
+about 10 ps after the mean of the top's sinks.
+
+``rast_clk`` enters beside ``core_clk`` and has a trunk of the same kind
+along the south edge: a root beside the port, a branch under each pair of
+lanes and a tap at each intake slice that drives the slice's four entry clock
+gates. The pointers, synchronizers and the transfer counter hang on a middle
+tap beside the root. Its sinks arrive at 220 to 270 ps. ``ctl_clk`` has one
+tree of about 60 registers at the west end.
+
 Lane registers capture top data up to 100 ps late, and hold repair on the
 roughly 100 top-to-lane bits per lane counts in the hold-buffer budget.
 

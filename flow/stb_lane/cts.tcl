@@ -40,7 +40,7 @@ estimate_parasitics -placement
 report_stage_timing "cts before repair" $reports/cts_before_repair.rpt
 
 # Buffer every data input that reaches logic directly, so that each port has
-# its own buffer. Clock ports and the scan enable, which has its own tree,
+# its own buffer, and keep later repair from taking it out again. Clock ports and the scan enable, which has its own tree,
 # are left out.
 foreach port [all_inputs -no_clocks] {
   set net [get_nets -quiet -of_objects $port]
@@ -58,6 +58,7 @@ foreach port [all_inputs -no_clocks] {
     set name [string map {[ _ ] {}} [get_full_name $port]]
     insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${name}_input -net_name ${name}_buffered
+    set_dont_touch [get_cells ${name}_input*]
     puts "cts: buffered input [get_full_name $port]"
   }
 }

@@ -42,7 +42,9 @@ if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || $limit_faults >
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+  # Repair setup with 15 ps in hand, since sign-off's extraction read the
+  # pattern outputs up to 11 ps worse than this one
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
   # Repair hold at every corner with 3 ps beyond the constraints' 10 ps of
   # uncertainty. Earlier stages keep 8 ps, since the routed wires read hold up
   # to 10 ps worse than their estimates, and 3 ps there left global routing

@@ -30,6 +30,13 @@ Top, routed                route      +23.3     0         +26.7     0          0
 Top, ECO stage             ECO        +15.9     0         +43.8     -          0      3,000       ``stb_top_route``
 Top, whole sign-off        sign-off   +11.0     0         +6.7      -          350    3,000       ``stb_top_signoff``
 Top with lanes, flat       flat       +27.7     0         +9.1      -          -      -           ``flat_timing``
+Lane, hold at 3 ps (ECO)   ECO        0         0         +3.7      0 edges    0      2,827       ``hold_buffers``
+Top, new clock trunks      ECO        0         0         +7.5      0          0      2,796       ``stb_top_clock_trunk``
+Top, synthesized gatesim   sign-off   -         -         -         -          -      -           ``stb_top_gatesim``
+Top, crossing proof        equiv      -         -         -         -          -      -           ``equivalence_crossings``
+Top, bank pin edges        sign-off   -         -         -         -          350    -           ``stb_top_drc_banks``
+Both levels, IR and power  sign-off   -         -         -         -          -      -           ``ir_levels``
+Top with lanes, flat       flat       +25.2     0         +3.7      -          -      -           ``stb_top_clock_trunk``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are

@@ -140,7 +140,7 @@ count in the lane's hold budget.
 sink can switch up to 70 ps before the lane mean, which the lane's outputs
 lose. The wire from lanes 0 and 3
 to the column check takes about 150 ps, the four-operand sum about 390 ps and
-the setup about 35 ps. The output delay is therefore 75 + 575 = 650 ps, and
+the setup about 35 ps. The output delay is therefore 70 + 575 = 645 ps, kept at 650 ps, and
 the lane keeps 320 ps from its register clock to the pin. Every top sink
 switches before the lane's earliest register (the top's tree places the lane
 pin so that the lane's registers land after the top's sinks), so a lane

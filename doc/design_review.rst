@@ -203,3 +203,103 @@ working the sizes and budgets through it.
        30% utilization, below the planned 52%, which stays listed.
      - Run ``stb_top_sram_access`` (0 violations in the drawn orientation),
        floorplan check in CI.
+
+Drawn-bank floorplan
+--------------------
+
+The floorplan with the banks in their drawn orientation, its clock trunk and
+its power figures were read again against the requirements. Two cases held
+and are below. A third, that each lane draws about 9 mW at the top and so
+drops some 1.3% against its 0.5% share, did not hold: the top's figure counts
+the banks twice, and the lanes at the top count with the lane's own 3.34 mW
+(run ``ir_levels``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The column taps of lanes 1 and 2 stand on the far side of their bank
+       pairs and also feed the central logic, so a register 24 um from the
+       center buffer gets its clock over about 196 um of wire. That column
+       (911 registers) sets the padding of every branch, and top sinks reach
+       433 ps against 350 ps.
+     - major
+     - The central logic has its own tap on the center buffer, no column tree
+       crosses a bank pair, and the trunk and trees are SLVT.
+     - Clock targets script on the routed top (run ``stb_top_clock_trunk``):
+       top sinks 338.3 ps.
+   * - DR-20
+     - The 16 intake clock gates hang on one ``rast_clk`` net of about
+       400 um below the root, and ``rast_clk`` arrives at 378 ps with the
+       late derate, against 350 ps.
+     - major
+     - A ``rast_clk`` trunk along the south edge with a tap at each intake
+       slice for its four gates, and a middle tap for the pointers and
+       synchronizers. No RTL change.
+     - Clock targets script on the routed top (run ``stb_top_clock_trunk``):
+       ``rast_clk`` 222.2 ps.
+
+Clock trunk change
+------------------
+
+The new trunks, the hold repair at both corners and the paired synchronizer
+stages in the chains were reviewed in the same way, against the requirements,
+the specification and the stage reports, with nothing run. No row below breaks
+a limit of the specification on the closing build. The rows that stay open
+are listed as weaknesses in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The lane pin padding never acts: the pins come at 141 ps against a
+       target of 89.2 ps, and nothing warns. The target takes the latest top
+       branch instead of the mean, and the lane's own report counts the
+       driving cell of the lane's constraints (about 20 ps), so the lane
+       registers land about 60 ps after the top's mean instead of 10.
+     - major
+     - Open. The window holds on the natural trunk delay (85.1 ps against
+       100). The fix is a lane pin driver nearer the spine, a target from the
+       top's mean and from a lane report without the driving cell, and a
+       failure when a pin misses its target.
+     - Clock targets script on the closing build (run
+       ``stb_top_clock_trunk``).
+   * - DR-22
+     - The specification's window figures do not match the build: the lane
+       tree reaches 253.7 ps after its pin (stated 210 to 250), the lane skew
+       is 41.7 ps (stated under 40), top sinks start at 287 ps late (stated
+       290) and ``rast_clk`` at 212 ps (stated 220).
+     - minor
+     - Open. The limits of the requirements hold (top 327.2 ps, lane
+       381.3 ps, window 85.1 ps, skews 22 to 44 ps). The specification's own
+       window is to be restated from the closing build with one convention.
+     - Clock targets script, flat timing.
+   * - DR-23
+     - The top's stage digests left out ``flow/lib/scan.tcl``, so a trial
+       build kept the old chain order while the lane took the new one.
+     - minor
+     - ``flow/lib/scan.tcl`` is now an input of every top stage. The closing
+       build was placed after the change and pairs all 14 first stages.
+     - Place log, scan shift simulation of both levels.
+   * - DR-24
+     - The constraints say every top sink switches before the lane's earliest
+       register. With the hold derates the latest top sink can come about
+       20 ps after it, so a lane output with a 0 ps minimum output delay is
+       protected only by the top's own hold repair against the lane's view.
+     - minor
+     - Open as written. Hold across the boundary is covered by the top's
+       repair and by flat timing (FF hold +3.7 ps). A minimum output delay of
+       about -20 ps for the lane is the fix at the lane's level.
+     - Flat timing at FF, the top's sign-off run.

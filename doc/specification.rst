@@ -455,7 +455,9 @@ Scan
 
 Every functional register becomes a scan flip-flop after the floorplan. Chains
 are stitched by location after the first global placement, one clock domain
-each, and no chain ends on the first stage of a synchronizer. A lane has two
+each. A synchronizer's second stage follows its first stage in the chain, so
+the first stage feeds no other flop's scan input, and no chain ends on a first
+stage. A lane has two
 ``core_clk`` chains and one ``tx_clk`` chain (``scan_in[2:0]``, chain 2 on
 ``tx_clk``). The top has two ``core_clk`` chains, one ``rast_clk`` chain and
 one ``ctl_clk`` chain on ``scan_in[3:0]``, and brings chain *c* of lane *L*

@@ -22,7 +22,7 @@ TOP_LANE_LIB_FF := $(LANE_VIEWS)/stb_lane_FF.lib
 PIN_ORDER := $(wildcard doc/pin_order.rst)
 LANE_PLACED_DEF ?= $(BUILD)/stb_lane/place.def
 
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/checks.tcl flow/lib/timing.tcl
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/checks.tcl flow/lib/timing.tcl flow/lib/scan.tcl
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_OUT) NUM_CORES=$(or $(2),$(TOP_THREADS)) \
   SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_LAYOUT_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \

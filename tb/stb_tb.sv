@@ -146,6 +146,7 @@ module stb_tb;
   int last_taken_word = -1;
   int stall_percent = 0;
   bit stream_hold = 0;
+  int stream_limit = 32'h7FFFFFFF;
   bit raster_garbage = 0;
 
   // Core side
@@ -160,11 +161,12 @@ module stb_tb;
   longint core_release_cycle = 0;
   int flash_rdy_fall = -1;
 
-  typedef enum int {GO_OFF, GO_HOLD, GO_RANDOM, GO_ONCE} go_mode_t;
+  typedef enum int {GO_OFF, GO_HOLD, GO_RANDOM, GO_ONCE, GO_AT} go_mode_t;
   go_mode_t go_mode = GO_OFF;
   int go_delay_max = 0;
   int go_wait = 0;
   bit go_noise = 0;
+  longint go_at_cycle = -1;
 
   // Alarms due after flash_last
   int alarm_due_flash [$];
@@ -362,7 +364,7 @@ module stb_tb;
       dose_valid <= 0;
     end else if (!dose_valid || dose_ready) begin
       next_offer();
-      if (offer_flash >= 0 && !stream_hold && int'($urandom_range(99)) >= stall_percent) begin
+      if (offer_flash >= 0 && !stream_hold && transfers_taken < stream_limit && int'($urandom_range(99)) >= stall_percent) begin
         dose_valid <= 1;
         dose_data <= flashes[offer_flash].dose[offer_word];
       end else begin
@@ -530,6 +532,11 @@ module stb_tb;
         end else begin
           flash_go <= 1;
         end
+      GO_AT: begin
+        if (core_cycle == go_at_cycle && !(flash_go && flash_rdy))
+          fail($sformatf("flash_rdy is 0 in cycle %0d, where the bench placed its flash_go", go_at_cycle));
+        flash_go <= core_cycle + 1 == go_at_cycle;
+      end
       GO_RANDOM: begin
         if (flash_go && flash_rdy) begin
           flash_go <= 0;
@@ -606,6 +613,9 @@ module stb_tb;
     end
 
     // Compare the word
+    if (lane_count[lane] >= flash.group_limit)
+      fail($sformatf("lane %0d flash %0d: group %0d sent, but the core reset stopped the lane pipeline after group %0d",
+                     lane, flash.id, lane_count[lane], flash.group_limit - 1));
     flash.received[lane]++;
     if (data !== flash.pattern[lane][lane_count[lane]])
       fail($sformatf("lane %0d flash %0d group %0d: expected %032h got %032h", lane, flash.id, lane_count[lane], flash.pattern[lane][lane_count[lane]], data));
@@ -1198,12 +1208,32 @@ module stb_tb;
     reset_register_model();
   endfunction
 
+  // Bound the groups of the playing and pending flashes that a core reset leaves.
+  // Group g enters the pattern FIFO at edge 6 of its word, start + g + 6 in bench
+  // cycles. Groups written before the reset must still be sent, and none written
+  // from the sixth edge after it, by when the reset has reached the lane pipeline.
+  function automatic void core_reset_cuts(longint reset_edge, bit floor);
+    foreach (played[i]) begin
+      stb_flash flash;
+      longint limit;
+      flash = flashes[played[i]];
+      limit = reset_edge - flash.start_cycle;
+      if (limit < 0)
+        limit = 0;
+      if (limit < flash.group_limit)
+        flash.group_limit = int'(limit);
+      if (floor && limit - 5 > flash.group_floor)
+        flash.group_floor = int'(limit - 5);
+    end
+  endfunction
+
   task automatic pulse_core_reset();
     @(negedge core_clk);
     core_rst_n = 0;
     in_core_reset = 1;
     flash_rdy_fall = -1;
     core_reset_edge = core_cycle;
+    core_reset_cuts(core_cycle, 1);
     core_quiet_from = core_cycle + 6;
     core_quiet_to = core_cycle + 32;
     rast_quiet_from = rast_edges + 6;
@@ -1239,12 +1269,27 @@ module stb_tb;
   // Mark the flashes a lane may lose to a tx reset or a stopped clock
   function automatic void lane_loses_current(int lane);
     lane_disturbed[lane] = 1;
-    if (lane_current[lane] >= 0)
+    if (lane_current[lane] >= 0) begin
       flashes[lane_current[lane]].cut_allowed[lane] = 1;
+      flashes[lane_current[lane]].tx_lost[lane] = 1;
+    end
     for (int i = 0; i < lane_queue[lane].size(); i++)
-      if (flashes[lane_queue[lane][i]].start_cycle <= core_cycle + 8)
+      if (flashes[lane_queue[lane][i]].start_cycle <= core_cycle + 8) begin
         flashes[lane_queue[lane][i]].cut_allowed[lane] = 1;
+        flashes[lane_queue[lane][i]].tx_lost[lane] = 1;
+      end
   endfunction
+
+  // Check that dose_ready rises as soon as both sides of the intake are out of a reset
+  // of all domains, which leaves the FIFO empty. The core domain leaves it on the third
+  // core_clk edge, and its notice reaches the rasterizer side through two flops.
+  task automatic check_intake_release();
+    repeat (3) @(posedge core_clk);
+    repeat (2) @(posedge rast_clk);
+    @(negedge rast_clk);
+    if (dose_ready !== 1'b1)
+      fail("dose_ready is not 1 two rast_clk cycles after the core left a reset of all domains");
+  endtask
 
   // All domains together, from a ctl_clk negative edge, for 8 ctl_clk cycles
   task automatic pulse_all_resets(bit noise);
@@ -1264,6 +1309,7 @@ module stb_tb;
     rast_quiet_to = rast_edges + int'(8.0 * ctl_period / rast_period) - 1;
     ctl_quiet_from = ctl_edges + 4;
     ctl_quiet_to = ctl_edges + 8;
+    core_reset_cuts(core_cycle, 0);
     reg_req = 0;
     repeat (8) @(posedge ctl_clk);
     @(negedge ctl_clk);
@@ -1272,6 +1318,9 @@ module stb_tb;
     ctl_rst_n = 1;
     tx_rst_n = '1;
     reset_noise = 0;
+    fork
+      check_intake_release();
+    join_none
     core_reset_outcome();
     for (int lane = 0; lane < LANES; lane++)
       lane_sealed[lane] = 1;
@@ -1310,6 +1359,9 @@ module stb_tb;
     reset_noise = 0;
     in_core_reset = 0;
     in_ctl_reset = 0;
+    fork
+      check_intake_release();
+    join_none
     note("resets released");
     core_cycles(12);
     x_check_on = 1;
@@ -1643,9 +1695,36 @@ module stb_tb;
     check_result_registers(1);
   endtask
 
+  // Reset all domains with four transfers taken since the intake pointers were
+  // cleared, where a read pointer left uncleared shows the FIFO full. The parity
+  // moves the release by half a rast_clk period against the core edges.
+  task automatic reset_at_pointer_four(int parity);
+    int taken;
+    taken = transfers_taken;
+    stream_limit = taken + 4;
+    plan(random_flash(0));
+    while (transfers_taken < taken + 4)
+      @(posedge rast_clk);
+    core_cycles(20);
+    @(posedge ctl_clk);
+    while (ctl_edges % 2 != parity)
+      @(posedge ctl_clk);
+    note("all resets together with four transfers taken since the pointers were cleared");
+
+    // Keep dose_valid at 0 here, since noise taken before the reset reaches the intake moves the pointers
+    pulse_all_resets(0);
+    drop_partial_port_flash();
+    stream_limit = 32'h7FFFFFFF;
+    check_reset_registers(1);
+  endtask
+
   task automatic run_reset_all();
     logic [31:0] data;
     note("all resets together, from a random start");
+
+    reset_at_pointer_four(0);
+    reset_at_pointer_four(1);
+
     for (int f = 0; f < 6; f++)
       plan(random_flash($urandom_range(6)));
     stall_percent = $urandom_range(30);
@@ -1930,6 +2009,215 @@ module stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Requests that meet in one cycle
+
+  // Raise reg_req on the ctl_clk edge the given number of edges ahead, and accept the
+  // waiting flash go_shift core cycles after that edge. The ctl_clk period is exactly
+  // 20 core_clk periods, so the access lands at a fixed core cycle after its edge.
+  task automatic aligned_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input int edges, input int go_shift, output logic [31:0] read_data);
+    while (reg_lock)
+      @(posedge ctl_clk);
+    @(posedge ctl_clk);
+    go_at_cycle = core_cycle + longint'(edges * int'(ctl_period / core_period + 0.5)) + go_shift;
+    go_mode = GO_AT;
+    repeat (edges - 1)
+      @(posedge ctl_clk);
+    reg_access(write, address, data, read_data);
+    while (core_cycle <= go_at_cycle)
+      @(posedge core_clk);
+    go_mode = GO_OFF;
+  endtask
+
+  // Have one flash ready while nothing plays
+  task automatic ready_alone(int kind);
+    go_mode = GO_OFF;
+    plan(random_flash(kind));
+    while (!(flash_rdy === 1'b1 && played.size() == 0 && core_order.size() == 1))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_played();
+    while (played.size() > 0)
+      @(posedge core_clk);
+    core_cycles(40);
+  endtask
+
+  function automatic bit slots_playing(logic [31:0] slots);
+    for (int s = 0; s < 4; s++)
+      if (slots[2*s +: 2] == 2'd3)
+        return 1;
+    return 0;
+  endfunction
+
+  // Find the go_shift at which a read lands in the cycle of the flash start: the first
+  // at which SLOTS does not yet show the flash playing
+  int meet_shift = -1;
+
+  task automatic find_meet_shift();
+    logic [31:0] data;
+    meet_shift = -1;
+    for (int shift = 12; shift <= 40 && meet_shift < 0; shift++) begin
+      ready_alone(0);
+      aligned_access(0, ADDR_SLOTS, 32'h0, 1, shift, data);
+      if (!slots_playing(data))
+        meet_shift = shift;
+      wait_played();
+    end
+    if (meet_shift < 0) begin
+      fail("no flash start from 12 to 40 core cycles after reg_req rose came after the read");
+      finish_run();
+    end
+    note($sformatf("a read lands in the start cycle of a flash accepted %0d core cycles after its ctl_clk edge", meet_shift));
+  endtask
+
+  // Write ORDER0 one cycle before, in and after the start cycle, then MARGIN in it.
+  // The margin is high, so every group takes candidate 0 and shows which table played.
+  task automatic run_start_meets_write();
+    logic [31:0] data;
+    stb_config cfg;
+    note("register writes against a flash start");
+    quiet_handshake(4000);
+    cfg = new();
+    cfg.margin = 4000;
+    cfg_now = cfg.copy();
+    configure(cfg);
+    find_meet_shift();
+    for (int step = -1; step <= 1; step++) begin
+      logic [7:0] old_code;
+      logic [7:0] new_code;
+      old_code = cfg_now.orders[0];
+      new_code = (old_code == 8'h1B) ? 8'h8D : 8'h1B;
+      ready_alone(0);
+      cfg_now.orders[0] = (step > 0) ? new_code : old_code;
+      aligned_access(1, ADDR_ORDER, 32'(new_code), 1, meet_shift + step, data);
+      cfg_now.orders[0] = new_code;
+      note($sformatf("ORDER0 written in cycle %0d of the start, flash %0d expects %02h", -step,
+                     flashes.size() - 1, (step > 0) ? new_code : old_code));
+      wait_played();
+    end
+    ready_alone(0);
+    aligned_access(1, ADDR_MARGIN, 32'd0, 1, meet_shift, data);
+    cfg_now.margin = 0;
+    note("MARGIN written in the start cycle, the flash keeps 4000");
+    wait_played();
+    check_config_registers();
+  endtask
+
+  // Place a read of ALARM_COUNT around the update by the column check of an alarming
+  // flash, find the first start at which it returns the old value, and there clear
+  // COLUMN_ALARM a cycle before, in and after the cycle that sets it again.
+  task automatic result_probe(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              input int shift, output logic [31:0] read_data);
+    ready_alone(0);
+    aligned_access(write, address, data, 16, shift, read_data);
+    wait_played();
+  endtask
+
+  task automatic run_result_meets_access();
+    logic [31:0] data;
+    logic [31:0] count_before;
+    int low;
+    int high;
+    stb_config cfg;
+    note("reads and status clears against the update of a column check");
+    quiet_handshake(4000);
+    cfg = new();
+    cfg.limit = 0;
+    cfg_now = cfg.copy();
+    configure(cfg);
+    if (meet_shift < 0)
+      find_meet_shift();
+
+    // Bisect between a start early enough and one too late for the read
+    low = meet_shift - 300;
+    high = meet_shift - 250;
+    count_before = 32'(expect_alarm_count);
+    result_probe(0, ADDR_ALARM_COUNT, 32'h0, low, data);
+    if (data !== count_before + 1)
+      fail($sformatf("ALARM_COUNT reads %0d with the check well count_before the read, expected %0d", data, count_before + 1));
+    count_before = 32'(expect_alarm_count);
+    result_probe(0, ADDR_ALARM_COUNT, 32'h0, high, data);
+    if (data !== count_before)
+      fail($sformatf("ALARM_COUNT reads %0d with the check well after the read, expected %0d", data, count_before));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      count_before = 32'(expect_alarm_count);
+      result_probe(0, ADDR_ALARM_COUNT, 32'h0, middle, data);
+      if (data === count_before + 1)
+        low = middle;
+      else if (data === count_before)
+        high = middle;
+      else begin
+        fail($sformatf("ALARM_COUNT reads %0d, expected %0d or %0d", data, count_before, count_before + 1));
+        break;
+      end
+    end
+    note($sformatf("the read meets the update with the flash accepted %0d cycles after its ctl_clk edge", high));
+
+    // Read the other results in the cycle of the update and the cycle after it
+    for (int step = 0; step <= 1; step++) begin
+      logic [31:0] old_count;
+      logic [31:0] old_peak;
+      old_count = 32'(expect_flash_count);
+      result_probe(0, ADDR_FLASH_COUNT, 32'h0, high - step, data);
+      if (data !== (step ? old_count + 1 : old_count))
+        fail($sformatf("FLASH_COUNT read %0d cycles after its update gives %0d, expected %0d", step, data, step ? old_count + 1 : old_count));
+      old_peak = 32'(expect_peak);
+      result_probe(0, ADDR_PEAK, 32'h0, high - step, data);
+      if (data !== (step ? 32'(expect_peak) : old_peak))
+        fail($sformatf("PEAK read %0d cycles after its update gives %0d, expected %0d", step, data, step ? expect_peak : old_peak));
+    end
+
+    // Setting wins over a clear in the same cycle
+    for (int step = -1; step <= 1; step++) begin
+      result_probe(1, ADDR_STATUS, 32'h2, high - step, data);
+      expect_column_alarm = step <= 0;
+      reg_expect(ADDR_STATUS, expected_status(), $sformatf("STATUS after a clear %0d cycles after COLUMN_ALARM was set", step));
+    end
+    reg_write(ADDR_STATUS, 32'h2);
+    check_result_registers(1);
+  endtask
+
+  // Lane 0 flash whose group 5 overloads tick 2 of candidate 0 and no other tick, while
+  // candidate 2 fits. With margin 2 the ceiling is 7, and groups 2 to 4 leave tick 2 at
+  // 2 beams below tick 1.
+  function automatic int tick_edge_flash();
+    int id;
+    stb_flash flash;
+    id = new_flash("tick 2 edge");
+    flash = flashes[id];
+    for (int w = 0; w < WORDS; w++)
+      flash.dose[w] = '0;
+    for (int b = 0; b < 16; b++)
+      flash.dose[0][4*b +: 4] = 4'd1;
+    for (int b = 0; b < 2; b++) begin
+      flash.dose[1][4*b +: 4] = 4'd8;
+      flash.dose[1][4*(8 + b) +: 4] = 4'd8;
+      flash.dose[2][4*b +: 4] = 4'd8;
+    end
+    for (int b = 8; b < 12; b++)
+      flash.dose[2][4*b +: 4] = 4'd2;
+    return id;
+  endfunction
+
+  task automatic run_tick_edge();
+    stb_config cfg;
+    note("a group that overloads one tick of the first candidate");
+    quiet_handshake(4000);
+    cfg = new();
+    cfg.margin = 2;
+    cfg_now = cfg.copy();
+    configure(cfg);
+    plan(tick_edge_flash());
+    go_mode = GO_HOLD;
+    drain(4000);
+    note($sformatf("tick 2 edge: picks %0d/%0d/%0d", flashes[flashes.size() - 1].rule_count[0],
+                   flashes[flashes.size() - 1].rule_count[1], flashes[flashes.size() - 1].rule_count[2]));
+  endtask
+
+  // ------------------------------------------------------------------
   // Check the end of the run
 
   task automatic final_checks();
@@ -1948,6 +2236,10 @@ module stb_tb;
     foreach (flashes[i]) begin
       stb_flash flash;
       flash = flashes[i];
+      for (int lane = 0; lane < LANES; lane++)
+        if (flash.group_floor > 0 && !flash.tx_lost[lane] && flash.received[lane] < flash.group_floor)
+          fail($sformatf("lane %0d flash %0d: %0d groups sent, but %0d were in the pattern FIFO before the core reset",
+                         lane, flash.id, flash.received[lane], flash.group_floor));
       if (!flash.flash_last_seen)
         continue;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2005,8 +2297,15 @@ module stb_tb;
         run_reset_tx();
       end
       "resets_all": run_reset_all();
-      "review": run_review();
-      "cases": run_cases();
+      "review": begin
+        run_review();
+        run_start_meets_write();
+      end
+      "cases": begin
+        run_cases();
+        run_tick_edge();
+        run_result_meets_access();
+      end
       "txstop": begin
         run_reset_tx_early();
         run_tx_pause();

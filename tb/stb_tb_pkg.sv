@@ -74,6 +74,9 @@ package stb_tb_pkg;
     // What the bench saw
     bit cut_allowed [LANES];
     bit late_allowed [LANES];
+    bit tx_lost [LANES];
+    int group_limit;
+    int group_floor;
     bit aborted;
     int received [LANES];
     longint accept_cycle;
@@ -91,8 +94,11 @@ package stb_tb_pkg;
       aborted = 0;
       flash_last_seen = 0;
       alarm_seen = 0;
+      group_limit = GROUPS;
+      group_floor = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         cut_allowed[lane] = 0;
+        tx_lost[lane] = 0;
         late_allowed[lane] = 0;
         last_word_seen[lane] = 0;
         received[lane] = 0;

@@ -121,6 +121,7 @@ ci-own:
 	grep -q '^TOP PASS' $(CI_DIR)/top_smoke.log
 	tests/probe/run.sh
 	tests/xcheck/run.sh
+	tests/resets/run.sh
 
 ci-lane: place-lane views-lane eq-lane-placed
 	@mkdir -p $(CI_DIR)

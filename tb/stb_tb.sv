@@ -2180,41 +2180,63 @@ module stb_tb;
     check_result_registers(1);
   endtask
 
-  // Lane 0 flash whose group 5 overloads tick 2 of candidate 0 and no other tick, while
-  // candidate 2 fits. With margin 2 the ceiling is 7, and groups 2 to 4 leave tick 2 at
-  // 2 beams below tick 1.
-  function automatic int tick_edge_flash();
+  // Lane 0 flashes in which one group overloads only tick 2 of the candidate at
+  // position k, which places plane 1 there, while a candidate after it fits. Each
+  // position k has its own table and small front of groups, found with the model.
+  function automatic int tick_edge_flash(int position, output stb_config cfg);
     int id;
     stb_flash flash;
-    id = new_flash("tick 2 edge");
+    int count [6];
+    int dose [6];
+    int groups;
+    logic [7:0] tables [6][6] = '{
+      '{8'hE4, 8'h1B, 8'h8D, 8'h72, 8'h63, 8'h78},
+      '{8'hE4, 8'hE4, 8'h1B, 8'h8D, 8'h72, 8'h63},
+      '{8'hE4, 8'hE4, 8'hE4, 8'h1B, 8'h8D, 8'h72},
+      '{8'hE4, 8'hE4, 8'hE4, 8'hE4, 8'h1B, 8'h8D},
+      '{8'hC9, 8'hD8, 8'hE1, 8'h72, 8'hE4, 8'h27},
+      '{8'h39, 8'h9C, 8'hE1, 8'h1E, 8'h63, 8'hE4}};
+    cfg = new();
+    for (int k = 0; k < 6; k++)
+      cfg.orders[k] = tables[position][k];
+    if (position < 4) begin
+      count = '{8, 8, 2, 2, 2, 4};
+      dose = '{1, 1, 8, 8, 8, 2};
+      groups = 6;
+      cfg.margin = 2;
+    end else begin
+      count = '{7, 7, 7, 8, 7, 0};
+      dose = '{1, 1, 1, 8, 2, 0};
+      groups = 5;
+      cfg.margin = 0;
+    end
+    id = new_flash($sformatf("tick 2 edge at position %0d", position));
     flash = flashes[id];
     for (int w = 0; w < WORDS; w++)
       flash.dose[w] = '0;
-    for (int b = 0; b < 16; b++)
-      flash.dose[0][4*b +: 4] = 4'd1;
-    for (int b = 0; b < 2; b++) begin
-      flash.dose[1][4*b +: 4] = 4'd8;
-      flash.dose[1][4*(8 + b) +: 4] = 4'd8;
-      flash.dose[2][4*b +: 4] = 4'd8;
-    end
-    for (int b = 8; b < 12; b++)
-      flash.dose[2][4*b +: 4] = 4'd2;
+    for (int g = 0; g < groups; g++)
+      for (int b = 0; b < count[g]; b++)
+        flash.dose[g / 2][4*(8*(g % 2) + b) +: 4] = 4'(dose[g]);
     return id;
   endfunction
 
   task automatic run_tick_edge();
     stb_config cfg;
-    note("a group that overloads one tick of the first candidate");
-    quiet_handshake(4000);
-    cfg = new();
-    cfg.margin = 2;
-    cfg_now = cfg.copy();
-    configure(cfg);
-    plan(tick_edge_flash());
-    go_mode = GO_HOLD;
-    drain(4000);
-    note($sformatf("tick 2 edge: picks %0d/%0d/%0d", flashes[flashes.size() - 1].rule_count[0],
-                   flashes[flashes.size() - 1].rule_count[1], flashes[flashes.size() - 1].rule_count[2]));
+    int id;
+    note("groups that overload one tick of a candidate, at each table position");
+    for (int position = 0; position < K; position++) begin
+      quiet_handshake(4000);
+      id = tick_edge_flash(position, cfg);
+      cfg_now = cfg.copy();
+      configure(cfg);
+      plan(id);
+      go_mode = GO_HOLD;
+      drain(4000);
+      note($sformatf("tick 2 edge at position %0d: picks %0d/%0d/%0d", position, flashes[id].rule_count[0],
+                     flashes[id].rule_count[1], flashes[id].rule_count[2]));
+    end
+    cfg_now = new();
+    configure(cfg_now);
   endtask
 
   // ------------------------------------------------------------------

@@ -1283,6 +1283,16 @@ module stb_tb;
   // Check that dose_ready rises as soon as both sides of the intake are out of a reset
   // of all domains, which leaves the FIFO empty. The core domain leaves it on the third
   // core_clk edge, and its notice reaches the rasterizer side through two flops.
+  event intake_released;
+
+  // Run the check from a process of its own, since a fork would move the random
+  // draws of the test that follows
+  initial
+    forever begin
+      @(intake_released);
+      check_intake_release();
+    end
+
   task automatic check_intake_release();
     repeat (3) @(posedge core_clk);
     repeat (2) @(posedge rast_clk);
@@ -1318,9 +1328,7 @@ module stb_tb;
     ctl_rst_n = 1;
     tx_rst_n = '1;
     reset_noise = 0;
-    fork
-      check_intake_release();
-    join_none
+    -> intake_released;
     core_reset_outcome();
     for (int lane = 0; lane < LANES; lane++)
       lane_sealed[lane] = 1;
@@ -1359,9 +1367,7 @@ module stb_tb;
     reset_noise = 0;
     in_core_reset = 0;
     in_ctl_reset = 0;
-    fork
-      check_intake_release();
-    join_none
+    -> intake_released;
     note("resets released");
     core_cycles(12);
     x_check_on = 1;

@@ -166,6 +166,50 @@ Pattern FIFO full (by the synchronized read pointer)     The word is dropped, an
 Pattern FIFO empty during a flash                        ``patL_valid`` = 0 in that cycle.
 Register access while the core is in reset               ``reg_ack`` rises only after the core reset has ended
                                                          and the access has been performed.
+Write to ``ORDER``\ *k* while the lanes' trackers read   The trackers read the copy of the table taken at the
+the table                                                flash start, so the order is free: a write never
+                                                         reaches the flash that plays.
+=======================================================  ========================================================
+
+The cycle in which an access lands follows from its ``ctl_clk`` edge, so the
+testbench places a flash start or a column check exactly on it. A write in the
+start cycle of a flash is not used by that flash, and one in the cycle before
+is. A read in the cycle of a column check update returns the value before it,
+and a clear of ``COLUMN_ALARM`` in that cycle leaves the bit set.
+
+Resets that meet a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset can meet a transfer between two clocks in any cycle. The outcome does
+not depend on the cycle except where the table names the cycle that decides.
+Each row is swept over every cycle of one transfer by the reset sweep test.
+
+=======================================================  ========================================================
+Case                                                     Outcome
+=======================================================  ========================================================
+``ctl_rst_n`` in any ``ctl_clk`` cycle of an access,     The core side finishes the access, so a write lands.
+from the first edge that sees ``reg_req``                ``reg_ack`` stays 0 in the reset, and an access in the
+                                                         first cycle after it is served normally.
+``core_rst_n`` in any ``core_clk`` cycle of an access    The access is performed once. If it reached the core
+                                                         before the reset took hold, the reset then clears the
+                                                         register. Otherwise it is performed after the reset
+                                                         ends and the written value stays.
+``rast_rst_n`` in any ``rast_clk`` cycle around          The flash stays and plays if transfer 127 was accepted
+transfer 127 of a flash                                  before ``dose_ready`` fell, and is lost otherwise. The
+                                                         next flash plays whole.
+``core_rst_n`` in any ``core_clk`` cycle around          The flash is lost, even when its last transfer was
+transfer 127 of a flash                                  taken. The next flash plays whole.
+``core_rst_n`` in any ``core_clk`` cycle of a pattern    Every group written to the pattern FIFO before the
+word's crossing                                          reset is sent, and no group after the sixth
+                                                         ``core_clk`` edge of the reset. The next flash is sent
+                                                         whole.
+``tx_rst_n[i]`` in any ``tx_clk`` cycle around the       Lane *i* sends a first part of the flash, possibly
+first word of a flash                                    none of it, and the next flash whole. The other lanes
+                                                         send both whole. ``PATTERN_DROP`` of lane *i* is set.
+All resets together                                      Every FIFO is empty after the release. ``dose_ready``
+                                                         is 1 from the second ``rast_clk`` edge after the core
+                                                         domain leaves the reset, whatever the intake pointers
+                                                         held before it.
 =======================================================  ========================================================
 
 Lane ports

@@ -282,10 +282,14 @@ are listed as weaknesses in the README.
        is 41.7 ps (stated under 40), top sinks start at 287 ps late (stated
        290) and ``rast_clk`` at 212 ps (stated 220).
      - minor
-     - Open. The limits of the requirements hold (top 327.2 ps, lane
-       381.3 ps, window 85.1 ps, skews 22 to 44 ps). The specification's own
-       window is to be restated from the closing build with one convention.
-     - Clock targets script, flat timing.
+     - Fixed in the specification (section Clock trees and latency budget),
+       which now gives every figure as the latest arrival at SS with the late
+       derate, as the clock targets script measures it: top sinks 290 to
+       340 ps, lane flops 330 to 390 ps, lane skew under 50 ps, ``rast_clk``
+       210 to 250 ps. It also says that no lane pin is padded (DR-21).
+     - Clock targets script on the closing build (top sinks 296.3 to
+       327.2 ps, lane flops 337.4 to 381.3 ps, lane skew 43.9 ps,
+       ``rast_clk`` 219.3 to 241.7 ps; run ``stb_top_clock_trunk``).
    * - DR-23
      - The top's stage digests left out ``flow/lib/scan.tcl``, so a trial
        build kept the old chain order while the lane took the new one.

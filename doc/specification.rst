@@ -423,19 +423,27 @@ registers of a column) is padded to the latest branch of its clock.
 
 Every ``core_clk`` sink at both levels must arrive inside one 100 ps window at
 SS with the late derate, so that the skew across the hierarchy stays within
-its 100 ps target without scheduled offsets. The window is 290 to 390 ps: top
-sinks at 290 to 345 ps, under the 350 ps cap, lane pins at 115 to 135 ps, and
-lane flops 210 to 250 ps after the lane pin (330 to 390 ps in all). The lane's
-own skew stays under 40 ps, inside its 80 ps target. The lane's ``tx_clk``
-tree is held to at most 150 ps from its pin. The top derives the lane pin's
-target from the lane's own clock report, so that the lane's registers land
-about 10 ps after the mean of the top's sinks.
+its 100 ps target without scheduled offsets. All figures of this section are
+latest arrivals at SS with the late derate on extracted wires, as the clock
+targets script measures them. The window is 290 to 390 ps: top sinks at 290
+to 340 ps, under the 350 ps cap, and lane flops at 330 to 390 ps. A lane pin
+is reached about 130 ps after the port, and the lane's own tree adds 205 to
+255 ps behind its pin, with a skew under 50 ps, inside its 80 ps target. The
+lane's own run reads about 20 ps more, since it counts the driving cell of
+its constraints, which the top's pin driver replaces. The lane's ``tx_clk``
+tree is held to at most 150 ps from its pin.
+
+Each lane pin's driver can be padded when the pin comes earlier than a target
+taken from the lane's own clock report. The pins arrive later than that
+target, so no pin is padded, and the lane registers land about 55 ps after the
+mean of the top's sinks. The window then rests on the trunk's own delay to
+the pins (review finding DR-21).
 
 ``rast_clk`` enters beside ``core_clk`` and has a trunk of the same kind
 along the south edge: a root beside the port, a branch under each pair of
 lanes and a tap at each intake slice that drives the slice's four entry clock
 gates. The pointers, synchronizers and the transfer counter hang on a middle
-tap beside the root. Its sinks arrive at 220 to 270 ps. ``ctl_clk`` has one
+tap beside the root. Its sinks arrive at 210 to 250 ps. ``ctl_clk`` has one
 tree of about 60 registers at the west end.
 
 Lane registers capture top data up to 100 ps late, and hold repair on the

@@ -15,9 +15,9 @@ proc fail_now {message} {
 # An offset is a number of ps, or none.
 set groups {
   stb_top bank_clock core_clk {^u_plane_buffer\.g_lane\[\d\]\.g_bank\[\d\]\.u_bank\.u_ram$} clk none
-    "Each bank hangs on the tap of the column that its clock pin faces and is padded to that column's latest branch."
+    "Each bank hangs on the tap of the column that its clock pin faces, or on the middle tap, and is padded to the latest branch of core_clk."
   stb_top lane_core_clock core_clk {^u_lane\d$} core_clk none
-    "The top's tree places the lane pin so that the lane's registers land just after the mean of the top's sinks, inside the 100 ps window."
+    "Each lane pin has its own driver beside its column tap. No pin is padded, so the lane's registers land after the top's sinks by the trunk delay alone, inside the 100 ps window."
   stb_top lane_tx_clock tx_clk* {^u_lane\d$} tx_clk none
     "Each tx_clk enters from its own port straight above its lane, with no tree of the top's between."
   stb_top intake_write rast_clk {^u_intake_fifo\.} * none

@@ -12,18 +12,22 @@ The function, ports and registers are given in the specification and the
 interface description. This guide covers what you need to place, power,
 clock and time the block on the chip.
 
-Every figure below names the run or layout that gave it. Unless another run
-is named, the layout is the kept final layout of the last build: the top's
-``final.odb`` with SHA-256 ``3802e387bd78...`` and the lane's with
-``fd77783dc6c7...``. The figures will be refreshed from the final run.
+Every figure below names the run that gave it. The layouts are the final
+layouts of the closing build, made by the flow at commit ``b90b552``: the
+top's ``final.def`` with SHA-256 ``36dc98c52622...`` (``final.odb``
+``6fe12c9fd15e...``) and the lane's ``final.def`` with ``d530c8d9d099...``
+(``final.odb`` ``dbe031113713...``). The whole sign-off runs of these
+layouts are the run ``closing_signoff``. The views, pins and clock tree
+paths come from ``make handoff`` on the same layouts (handoff of the closing
+build).
 
 Instantiating the block
 -----------------------
 
 Instantiate ``stb_top`` from its netlist or from its Liberty and LEF views,
 which ``make handoff`` writes (section Views and corners). The block has 904
-signal port bits and the two supplies ``VDD`` and ``VSS`` (handoff of the
-kept layouts, view check). Its netlist holds the lanes and banks as
+signal port bits and the two supplies ``VDD`` and ``VSS`` (view check of
+the handoff of the closing build). Its netlist holds the lanes and banks as
 instances, so a flat run of your own reads the lane's netlist and SPEF
 for each of the four copies as well.
 
@@ -46,8 +50,8 @@ Banks inside        along the south edge, y = 0.576 um, two under each lane
 The 528 north pins are the pattern ports, ``tx_clk[3:0]`` and
 ``tx_rst_n[3:0]``. The 376 south pins are the dose stream, the flash
 handshake, the register port, the other clocks and resets, and the scan
-ports. The counts come from the top's abstract written by the handoff of the
-kept layouts.
+ports. The counts and positions come from the top's abstract written by the
+handoff of the closing build.
 
 =====================================  ==============================  ====================
 South pins                             From west to east (um)          Clock
@@ -83,13 +87,13 @@ Position     Pins above lane *L*                Content
 ===========  =================================  =========================
 
 The pitch is 0.768 um (16 M5 tracks), and a pin that would land on a supply
-strap moves by a few tracks without changing the order. Above lane 0 the
-pins run from 8.208 um (``pat0_data[0]``) to 108.840 um
-(``pat0_data[127]``), with ``tx_clk[0]`` at 58.896 um. Each further lane
-adds 110.016 um, up to 438.888 um for ``pat3_data[127]`` (top abstract from
-the handoff of the kept layouts). The floorplan check, which CI runs on
-the placed top, fails unless every lane's north pins stand in this order
-from west to east.
+strap moves by a few tracks without changing the order, so 22 of the 131
+gaps above each lane differ from the pitch. Above lane 0 the pin centers
+run from 8.220 um (``pat0_data[0]``) to 108.828 um (``pat0_data[127]``),
+with ``tx_clk[0]`` at 58.908 um. Each further lane adds 110.016 um, up to
+438.876 um for ``pat3_data[127]`` (top abstract from the handoff of the
+closing build). The floorplan check, which CI runs on the placed top, fails
+unless every lane's north pins stand in this order from west to east.
 
 Clocks
 ------
@@ -112,44 +116,58 @@ Latency at the pins
 The block's clock trees are built and closed. You balance your own clock
 tree against the insertion delay inside the block, which the Liberty views
 give as clock tree paths. The figures below are at the lowest input slew,
-rising edge, without derate, from the views of the handoff of the kept
-layouts, in ps. ``core_clk`` also clocks the banks, whose timing view is
+rising edge, without derate, from the views of the handoff of the closing
+build, in ps. ``core_clk`` also clocks the banks, whose timing view is
 typical only, so its figures are estimates.
 
 ==========================  ==============  ==============  ==============
 Clock pin                   SS              TT              FF
 ==========================  ==============  ==============  ==============
-``core_clk`` (estimate)     321.6 to 396.4  241.6 to 291.4  187.4 to 247.4
-``rast_clk``                261.4 to 331.5  191.4 to 227.0  149.1 to 174.3
-``ctl_clk``                 127.5 to 136.0  91.9 to 97.6    71.8 to 76.8
-``tx_clk[L]``               69.3 to 108.7   53.9 to 92.3    46.0 to 84.2
+``core_clk`` (estimate)     252.6 to 349.1  189.5 to 280.3  144.6 to 244.2
+``rast_clk``                182.4 to 215.6  141.9 to 160.5  112.4 to 131.5
+``ctl_clk``                 71.7 to 78.5    56.7 to 62.0    48.7 to 53.5
+``tx_clk[L]``               50.7 to 85.6    40.7 to 72.6    34.9 to 66.0
 ==========================  ==============  ==============  ==============
 
-With the late derate of 1.05 at SS, the whole sign-off run of the top
-(run record Top sign-off) gives mean register latencies of 390.6 ps for
-``core_clk``, 316.5 ps for ``rast_clk`` and 149.9 ps for ``ctl_clk``. The
-endpoint groups, from the banks to the reset synchronizers, are listed with
-their measured arrivals in Clock offsets. No offset is scheduled in either
+At SS the whole sign-off run of the top gives mean clock arrivals at the
+port registers of 295.6 ps for ``core_clk``, 216.9 ps for ``rast_clk`` and
+90.9 ps for ``ctl_clk`` (run ``closing_signoff``). The endpoint groups, from
+the banks to the reset synchronizers, are listed with their arrivals at SS
+with the late derate in Clock offsets. No offset is scheduled in either
 level.
 
 Skew window
 ~~~~~~~~~~~
 
-Every ``core_clk`` sink of the block, the lanes' registers included, is
-meant to arrive inside one 100 ps window at SS with the late derate, planned
-at 290 to 390 ps, with no scheduled offset (specification, section Clock
-trees and latency budget). The clock targets script measured 371.5 to
-433.2 ps on the final layouts with the lanes linked in, a spread of 61.6 ps
-inside the 100 ps target, but the top's sinks reach 433.2 ps against their
-350 ps cap (section Known misses). The skew within each domain is 49.5 ps
-(whole sign-off run of the top, limit 80 ps), and the port skew is 33.1 ps
-on ``rast_clk`` at SS.
+Every ``core_clk`` sink of the block, the lanes' registers included, must
+arrive inside one 100 ps window at SS with the late derate, planned at 290
+to 390 ps, with no scheduled offset (specification, section Clock trees and
+latency budget). The clock targets script measured 296.3 to 381.3 ps on the
+final layouts with the lanes linked in, a spread of 85.1 ps inside the
+100 ps target (run ``stb_top_clock_trunk``). The top's sinks reach 327.2 ps
+against their 350 ps cap, ``rast_clk`` 241.7 ps and ``ctl_clk`` 98.6 ps.
+The lanes' registers reach 381.3 ps against their 595 ps cap. No lane pin
+driver is padded, so the window rests on the trunk's own delay to the lane
+pins and keeps 14.9 ps to its limit.
+
+==================================  =========  =======  =======================
+Skew at SS                          Measured   Limit    Run
+==================================  =========  =======  =======================
+``core_clk``, top sinks             30.9 ps    80 ps    ``stb_top_clock_trunk``
+``core_clk``, lane registers        43.9 ps    80 ps    ``stb_top_clock_trunk``
+``rast_clk``                        22.4 ps    80 ps    ``stb_top_clock_trunk``
+``ctl_clk``                         3.7 ps     80 ps    ``stb_top_clock_trunk``
+``tx_clk[L]``                       33.0 ps    80 ps    ``stb_top_clock_trunk``
+Top port registers, ``core_clk``    12.9 ps    50 ps    ``closing_signoff``
+Top port registers, ``rast_clk``    9.8 ps     80 ps    ``closing_signoff``
+Lane port registers, ``tx_clk``     18.5 ps    50 ps    ``closing_signoff``
+==================================  =========  =======  =======================
 
 The port budgets count from the block's mean register arrival, about
-390 ps after its ``core_clk`` pin at SS. Clock your own flash handshake
-registers about that late, or take the difference from your side of the
-budget. Each ``tx_clk[L]`` comes from its serializer with no relation to
-``core_clk``.
+300 ps after its ``core_clk`` pin at SS (295.6 ps at the port registers,
+run ``closing_signoff``). Clock your own flash handshake registers about
+that late, or take the difference from your side of the budget. Each
+``tx_clk[L]`` comes from its serializer with no relation to ``core_clk``.
 
 Resets
 ------
@@ -175,8 +193,9 @@ Reset            Minimum length                  Effect of this reset alone
 
 At power-up, and whenever you apply the resets together, hold all of them
 low together for at least 8 ``ctl_clk`` cycles (160 ns) with every clock
-running. That clears every FIFO pointer. No register has an asynchronous reset, so the outputs are unknown
-until the reset synchronizer of their domain has acted. Each reset input is
+running. That clears every FIFO pointer. No register has an asynchronous
+reset, so the outputs are unknown until the reset synchronizer of their
+domain has acted. Each reset input is
 bounded inside the block as an asynchronous crossing (800 ps from the port
 to the first synchronizer stage), so you need no timing on it beyond its
 minimum length.
@@ -206,10 +225,29 @@ resets (in)                                 none         as crossings        as 
 
 The handoff writes each mode's constraints as the block was closed, with
 every budget resolved against a named reference register (section Views and
-corners). The closest output at SS in the functional mode had 16.9 ps of
-slack, and the closest setup end inside the block 11.0 ps (run record Top
-sign-off). Paths through the banks use their typical view with a 10%
-derate, so those slacks are estimates.
+corners). The whole sign-off runs give these worst slacks in the functional
+mode (run ``closing_signoff``).
+
+=====================  ============================  ============================
+Slack                  Top                           Lane
+=====================  ============================  ============================
+Setup at SS            +16.7 ps, ``tx_rst_n[1]`` to  +59.5 ps, tracker to profile
+                       the pin of ``u_lane1``
+Output setup at SS     +61.6 ps, ``scan_out[8]``     +24.5 ps, ``pat_data[29]``
+Hold at FF             +8.1 ps, ``reg_we``           +4.6 ps, pattern FIFO scan
+                                                     input
+=====================  ============================  ============================
+
+In the shift mode the top's worst hold is +4.9 ps at FF, from ``dose_data``
+into an intake entry. Timed flat, with the lanes' netlists and wires linked
+in, the block has +25.2 ps of setup at SS and +3.7 ps of hold at FF (run
+``stb_top_clock_trunk``). Paths through the banks use their typical view
+with a 10% derate, so those slacks are estimates.
+
+Hold was repaired at SS and FF with 3 ps beyond the constraints' 10 ps
+uncertainty. The hold buffers take 5.93% of the top's standard-cell area
+(2,135 buffers) and 7.19% of the lane's (2,543), under the specification's
+8% (run ``hold_buffers``).
 
 Scan
 ----
@@ -218,7 +256,8 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 each inside one clock domain, so no lockup latch is needed. Chain *c* of
 lane *L* is chain 4 + 3\ *L* + *c*. Some chains invert, because the kit's scan
 flip-flop has only an inverted output. The lengths below come from the scan
-trace of the final layouts in the scan shift simulation.
+trace of the final layouts of the closing build in the scan shift
+simulation, which shifted every chain of both levels without a fault.
 
 ==============  ================  ==========  =========
 Chains          Clock             Flops each  Polarity
@@ -244,7 +283,8 @@ The block carries its own grid. Standard-cell rows have M1 and M2
 followpins, M7 straps land on the lanes' M6 supply pins, and an M8 and M9
 mesh spans the whole outline. Its supply pins are the M9 straps, 1.6 um
 wide over the whole height: ``VDD`` at x = 10.24 + 15\ *k* um and ``VSS`` at
-2.74 + 15\ *k* um (top abstract from the handoff of the kept layouts).
+2.74 + 15\ *k* um, 30 of each (top abstract from the handoff of the closing
+build).
 
 Feed the block from a micro-bump array at a 30 um pitch in three rows,
 centered at y = 15.63, 45.63 and 75.63 um, the lowest over the bank strip.
@@ -258,18 +298,25 @@ The static drop budget is 3% of the supply for each rail, shared as 2.5%
 for the top and 0.5% inside a lane. You keep the chip's grid from your bumps
 to these pads within what is left of your own budget.
 
-==========  ===========  =================  ===================================
-Rail        Share        Measured           Run
-==========  ===========  =================  ===================================
-Top VDD     2.5%         2.08% (14.6 mV)    whole sign-off run of the top
-Top VSS     2.5%         2.22% (15.6 mV)    whole sign-off run of the top
-Lane        0.5%         0.48% (3.3 mV)     whole sign-off run of the lane
-==========  ===========  =================  ===================================
+============  ===========  ===========================  =====================
+Rail          Share        Measured                     Run
+============  ===========  ===========================  =====================
+Top VDD       2.5%         2.08% (14.5 mV), estimate    ``closing_signoff``
+Top VSS       2.5%         2.22% (15.5 mV), estimate    ``closing_signoff``
+Lane VDD      0.5%         0.39% (2.8 mV)               ``closing_signoff``
+Lane VSS      0.5%         0.42% (2.9 mV)               ``closing_signoff``
+============  ===========  ===========================  =====================
 
-The top's drop assumes 4 mW for every bank, since the banks have no power
-view, so the top's figures are estimates. The same run gives 74.2 mW for
-the block at TT on the workload, of which 68.1 mW is in the banks and lanes
-(estimate).
+The worst drop of the top lies at a bank, and the two levels add to 2.64%
+of the 3% on each rail. The banks have a typical timing view only and no
+power view, so their power is what that view states plus the 4 mW for every
+bank that the limits add. The top's figures are therefore estimates.
+
+The same run gives 73.4 mW for the block at TT on the workload (estimate).
+Of this, 54.7 mW is in the banks (22.7 mW from their view and 32 mW from the
+limits), 12.8 mW in the four lanes at the 3.19 mW of the lane's own run, and
+6.0 mW in the top's own cells. The bank current is counted twice, so the
+top's drop is pessimistic (run ``ir_levels``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -287,7 +334,8 @@ Views and corners
 ``build/handoff/stb_top/`` and ``build/handoff/stb_lane/``, and
 ``make handoff-check`` opens each of them and holds its pins and arcs to the
 netlist. Each folder has a README with its files, where they came from and
-their clock tree paths. The handoff of the kept layouts took 12 s.
+their clock tree paths. On the closing build the handoff took 14 s and the
+check 11 s, and the check passed every view of both levels.
 
 ==========================  ===============================================
 File                        Content
@@ -295,7 +343,7 @@ File                        Content
 ``stb_top.gds``             layout merged with the lanes and the banks
 ``stb_top.lef``             abstract, pins on M5, supplies on M9
 ``stb_top_SS.lib``,         timing model at each corner, each written in a
-``_TT.lib``, ``_FF.lib``    session that loaded that corner alone
+``_TT.lib``, ``_FF.lib``    router run that loaded that corner alone
 ``stb_top.v``               final netlist
 ``stb_top.spef``            extracted wires of the final layout
 ``stb_top.func.sdc``,       the constraints of each mode as the block was
@@ -313,28 +361,29 @@ FF, as it does at sign-off.
 Known misses
 ------------
 
-The block is not signed off. These items stand open in the sign-off's list
-of open items, with the figures of the runs named.
+The block is not signed off. The whole sign-off run of the lane passes, and
+that of the top is open on one item only, the first below (run
+``closing_signoff``). Both items stand in the sign-off's list of open items.
 
 =================================  ===================================================
 Item                               Figure and run
 =================================  ===================================================
-Gate simulation of the             10 of 12 tests fail, only on the register port,
-synthesized netlist                while all 12 pass on the final netlist (whole
-                                   sign-off run of the top). The cause is not found.
-M4 spacing at the banks' pin       350 markers of the 40 nm rule in 90 of 450
-edges                              windows, from the bank's own abstract, whose M4
-                                   supply bar ends 24 nm from a pin (whole sign-off
-                                   run of the top)
-Clock insertion at the top         ``core_clk`` sinks 433.2 ps and ``rast_clk``
-                                   378.2 ps at SS with the late derate, against a
-                                   350 ps cap (clock targets script)
-Hold buffers                       11.52% of the top's cell area and 8.07% of the
-                                   lane's, against under 8% (target scripts)
+M4 spacing at the banks' pin       334 markers of the 40 nm rule in 90 of 450
+edges                              windows (run ``closing_signoff``), 244 to 370
+                                   in each of 12 draws (run ``stb_top_drc_banks``).
+                                   Every marker lies between an M4 supply bar and a
+                                   pin of one bank's own abstract, which the
+                                   sign-off draws as metal, since the bank has no
+                                   layout. No routed metal of the top lies in such a
+                                   gap. The row is listed as a fault of the tool.
+                                   The draws so far covered 204 of the 450
+                                   windows.
 Top utilization at the start       31.0% against the planned 52%, since the banks
-                                   stand in their drawn orientation (top floorplan)
+                                   stand in their drawn orientation (run
+                                   ``stb_top_floorplan``). The floorplan check
+                                   prints it as open.
 =================================  ===================================================
 
-Note that the first item concerns the synthesized netlist only. The final
-netlist that you receive passes every test, and equivalence ties it to the
-synthesized netlist and the RTL.
+Note that neither item changes what you receive. Gate simulation passes on
+the synthesized and the final netlist, and equivalence ties the final
+netlist to the synthesized netlist and the RTL (run ``closing_signoff``).

@@ -44,12 +44,14 @@ endef
 
 # Judge the crossings of the top netlist register by register with the control
 # rule on: netlist, folder, constraints, black boxes, macros, clocks, sources.
-# The synthesized top is the default, since the layout reads it.
-CROSSINGS_NETLIST ?= $(SYNTH_DIR)/stb_top/stb_top.v
-CROSSINGS_DIR ?= $(EQ_DIR)/crossings
+# The synthesized top is the default, since the layout reads it. A routed
+# netlist named here takes the script's routed path and its own folder.
+CROSSINGS_SYNTHESIZED := $(SYNTH_DIR)/stb_top/stb_top.v
+CROSSINGS_NETLIST ?= $(CROSSINGS_SYNTHESIZED)
+CROSSINGS_DIR ?= $(EQ_DIR)/crossings$(if $(filter-out $(CROSSINGS_SYNTHESIZED),$(CROSSINGS_NETLIST)),/routed)
 define run_crossings
 	@mkdir -p $(2)
-	set -o pipefail; CROSS_TOP=stb_top CROSS_NETLIST='$(1)' CROSS_LAID_OUT='$(SYNTH_DIR)/stb_top/stb_top.v' \
+	set -o pipefail; CROSS_TOP=stb_top CROSS_NETLIST='$(1)' CROSS_LAID_OUT='$(CROSSINGS_SYNTHESIZED)' \
 	CROSS_DIR='$(2)' CROSS_SDC='$(3)' CROSS_BLACKBOXES='$(4)' CROSS_MACROS='$(5)' CROSS_CLOCKS='$(6)' \
 	CROSS_RTL='$(7)' CROSS_THREADS='$(EQ_THREADS)' CROSS_BUDGET_S='$(EQ_BUDGET_S)' SYNTH_FLAVOURS='$(SYNTH_FLAVOURS)' \
 	GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \

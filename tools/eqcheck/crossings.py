@@ -56,6 +56,35 @@ def inputs(words, netlist, folder, top):
     print("crossings: wrote %d black boxes, the reference and the netlist into %s" % (len(boxes), folder))
 
 
+def registers(text):
+    return set(re.findall(r"^\s*(?:DFF|SDF|ICG)\w*\s+(\S+)\s*\(", text, re.M))
+
+
+def names(synthesized, routed):
+    # Pair every register and clock gate of the synthesized top with one of
+    # the routed netlist, by instance name
+    before = registers(open(synthesized).read())
+    after = registers(open(routed).read())
+    for name in sorted(before - after)[:10]:
+        print("crossings: %s is missing from the routed netlist" % name)
+    for name in sorted(after - before)[:10]:
+        print("crossings: %s is new in the routed netlist" % name)
+    if before != after:
+        sys.exit("crossings: %d registers lost and %d added by the layout"
+                 % (len(before - after), len(after - before)))
+    print("crossings: all %d registers and clock gates keep their names in the routed netlist" % len(before))
+
+
+def function_copy(netlist, target):
+    # Tie every scan input to 0. With scan_en held at 0 the scan inputs carry
+    # no function, but the control rule still counts them as readers and data.
+    text, count = re.subn(r"\.SI\(\s*[^\s)]+\s*\)", ".SI(1'b0)", open(netlist).read())
+    if count == 0:
+        sys.exit("crossings: %s has no scan input to tie" % netlist)
+    open(target, "w").write(text)
+    print("crossings: tied %d scan inputs to 0 in %s" % (count, target))
+
+
 def instance(text, name):
     start = text.find(name + " ")
     if start < 0:
@@ -113,5 +142,10 @@ if __name__ == "__main__":
         inputs(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "mutant":
         mutant(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "names":
+        names(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "function":
+        function_copy(*sys.argv[2:])
     else:
-        sys.exit("usage: crossings.py inputs WORDS NETLIST FOLDER TOP | mutant gate|pulse NETLIST TARGET")
+        sys.exit("usage: crossings.py inputs WORDS NETLIST FOLDER TOP | mutant gate|pulse NETLIST TARGET"
+                 " | names SYNTHESIZED ROUTED | function NETLIST TARGET")

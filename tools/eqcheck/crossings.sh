@@ -151,7 +151,8 @@ case $status:$reason in
     base=$candidate
     ;;
   *)
-    echo "crossings: $top not proved (exit $status, $reason): $why" >&2
+    echo "crossings: $top not proved (exit $status)" >&2
+    echo "crossings: the checker stopped at: $why" >&2
     proved=no
     [ "$routed" = yes ] || exit 1
     ;;

@@ -29,7 +29,7 @@ LANE_SDC := constraints/stb_lane.func.sdc constraints/stb_lane.crossings.sdc
 TOP_SDC := constraints/stb_top.func.sdc constraints/stb_top.crossings.sdc
 SYNTH_TOOLS := $(TOOLS_SYNTH_INPUTS)
 
-.PHONY: synth synth-lane synth-top eq eq-lane eq-top eq-lane-placed rtl-lint check-tools digests
+.PHONY: synth synth-lane synth-top eq eq-lane eq-top eq-lane-placed rtl-lint check-tools digests eq-crossings eq-crossings-routed
 
 synth: synth-lane synth-top
 eq: eq-lane eq-top
@@ -88,6 +88,10 @@ $(EQ_DIR)/stb_lane_placed/passed: $(EQ_DIR)/stb_lane_placed/inputs.sha
 # Judge the crossings of the top netlist with the control rule on
 eq-crossings:
 	$(call run_crossings,$(CROSSINGS_NETLIST),$(CROSSINGS_DIR),constraints/stb_top.func.sdc,stb_lane,fakeram_256x64 $(LANE_VIEW),core_clk rast_clk ctl_clk tx_clk[0] tx_clk[1] tx_clk[2] tx_clk[3],$(TOP_RTL))
+
+# Judge the routed top the same way
+eq-crossings-routed:
+	$(MAKE) eq-crossings CROSSINGS_NETLIST=$(BUILD)/stb_top/final.v
 
 # Run the checks of every landing: model, benches, own tests, the lane's
 # flow through placement with its proof, early sign-off and the floorplan
@@ -149,5 +153,7 @@ signoff:
 	tests/flat/run.sh || failed="$$failed flat"; \
 	tests/probe/run.sh || failed="$$failed probe"; \
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
+	tests/resets/run.sh || failed="$$failed resets"; \
+	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

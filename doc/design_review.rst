@@ -271,9 +271,12 @@ are listed as weaknesses in the README.
        registers land about 60 ps after the top's mean instead of 10.
      - major
      - Open. The window holds on the natural trunk delay (85.1 ps against
-       100). The fix is a lane pin driver nearer the spine, a target from the
-       top's mean and from a lane report without the driving cell, and a
-       failure when a pin misses its target.
+       100 on the closing build, which a clean checkout rebuilds to the same
+       DEF). The fix is a lane pin driver nearer the spine, a target from
+       the top's mean and from a lane report without the driving cell, and a
+       failure when a pin misses its target. It changes the clock structure,
+       so it waits for a review of its own. The specification now says that
+       no lane pin is padded.
      - Clock targets script on the closing build (run
        ``stb_top_clock_trunk``).
    * - DR-22

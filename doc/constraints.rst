@@ -55,16 +55,17 @@ Ports
 -----
 
 Port budgets count from the mean clock arrival at the port registers. Every
-mode file sources the sign-off helper and takes ``at_mean_arrival`` once per
-clock before it sets any delay. Before the clock tree exists the helper gives
-the bare clock, and afterwards it adds the register nearest the mean as
-reference pin. Every input is driven by ``BUFx2_ASAP7_75t_R``, clock ports
+mode file sources the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) and calls ``at_mean_arrival`` once per clock before
+it sets any delay. Before the clock tree exists, ``at_mean_arrival`` gives the
+bare clock. Afterwards it adds the register nearest the mean as the reference
+pin. Every input is driven by ``BUFx2_ASAP7_75t_R``, clock ports
 included, and every output sees 10 fF.
 
 Top ports
 ~~~~~~~~~
 
-The top budgets are those of the locked limits.
+The top budgets are the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,10 @@ The top budgets are those of the locked limits.
      - bounded as crossings
      - bounded as crossings
 
-Chains 0 and 1 run on ``core_clk``, chain 2 on ``rast_clk`` and chain 3 on
-``ctl_clk``. Chain *c* of lane *L* is bit 4 + 3\ *L* + *c*, where chains 0 and
-1 run on ``core_clk`` and chain 2 on that lane's ``tx_clkL``.
+The top's chains 0 and 1 run on ``core_clk``, chain 2 on ``rast_clk`` and
+chain 3 on ``ctl_clk``. Chain *c* of lane *L* is on bit 4 + 3\ *L* + *c*. A
+lane's chains 0 and 1 run on ``core_clk`` and its chain 2 on that lane's
+``tx_clkL``.
 
 Budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,26 +127,26 @@ lane registers at 330 to 390 ps, so the lane's mean register arrival is about
 the top's strip beside the banks launch them at edge 1. These are the capture
 register beside each bank, the flash sequencer and the reset control. A top
 sink switches at least 20 ps before the lane's earliest register, and no
-credit is taken for that. Its clock-to-output is about 70 ps, and ``cfg_orders`` travels
-up to 220 um from the sequencer at the south center to lanes 0 and 3, which
-takes up to 380 ps with repeaters. The top's share is therefore 450 ps, and
-the lane keeps 1,000 - 30 - 450 = 520 ps from its pin to the input register.
-The earliest top sink switches 70 ps before the lane mean, and at least 25 ps
-of clock-to-output and wire follow, so the minimum input delay is -50 ps. The
-lane repairs hold on its input ports against that figure, and those buffers
-count in the lane's hold budget.
+credit is taken for that. Its clock-to-output is about 70 ps, and
+``cfg_orders`` travels up to 220 um from the sequencer at the south center to
+lanes 0 and 3, which takes up to 380 ps with repeaters. The top's share is
+therefore 450 ps, and the lane keeps 1,000 - 30 - 450 = 520 ps from its pin
+to the input register. The earliest top sink switches 70 ps before the lane
+mean, and at least 25 ps of clock-to-output and wire follow, so the minimum
+input delay is -50 ps. The lane repairs hold on its input ports against that
+figure, and those buffers count in the lane's hold budget.
 
 **Lane outputs to the top** (``prof_tick``, ``prof_valid``, ``lane_status``,
 ``scan_out[1:0]``). The column check adds the four profiles in the cycle after
 ``prof_valid``, and the register file takes ``lane_status`` directly. A top
 sink can switch up to 70 ps before the lane mean, which the lane's outputs
-lose. The wire from lanes 0 and 3
-to the column check takes about 150 ps, the four-operand sum about 390 ps and
-the setup about 35 ps. The output delay is therefore 70 + 575 = 645 ps, kept at 650 ps, and
-the lane keeps 320 ps from its register clock to the pin. Every top sink
-switches before the lane's earliest register (the top's tree places the lane
-pin so that the lane's registers land after the top's sinks), so a lane
-output cannot race the top's capture, and the minimum output delay is 0.
+lose. The wire from lanes 0 and 3 to the column check takes about 150 ps,
+the four-operand sum about 390 ps and the setup about 35 ps. The output delay
+is therefore 70 + 575 = 645 ps, kept at 650 ps, and the lane keeps 320 ps
+from its register clock to the pin. Every top sink switches before the lane's
+earliest register (the top's tree places the lane pin so that the lane's
+registers land after the top's sinks), so a lane output cannot race the top's
+capture, and the minimum output delay is 0.
 
 **Pattern outputs** (``pat_data``, ``pat_valid``, ``pat_first``,
 ``scan_out[2]``). The top's pins have 450 ps and -50 ps against ``tx_clkL``.
@@ -270,15 +272,15 @@ Timing views
 
 The lane's timing views must be written from constraints without the driving
 cells, because the driving cell of the clock port would otherwise enter every
-arc. Set the environment variable ``SDC_DRIVING_CELLS`` to 0 in the session
+arc. Set the environment variable ``SDC_DRIVING_CELLS`` to 0 for the run
 that writes the views, and every mode file leaves out its
 ``set_driving_cell`` line. Any other value, or no variable, keeps the drivers.
 
 Known limits
 ------------
 
-- A static timer that is not sign-off lists the first synchronizer stage of
-  each raw reset as an unconstrained endpoint, because its path starts at a
+- A static timer other than the sign-off's lists the first synchronizer stage
+  of each raw reset as an unconstrained endpoint, because its path starts at a
   port without an input delay. The path is timed in the ``path delay`` group
   by its ``set_max_delay``.
 - With ``scan_en`` at 1 the clock gates' test enable holds them open, and the

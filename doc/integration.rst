@@ -13,13 +13,19 @@ interface description. This guide covers what you need to place, power,
 clock and time the block on the chip.
 
 Every figure below names the run that gave it. The layouts are the final
-layouts of the closing build, made by the flow at commit ``b90b552``: the
-top's ``final.def`` with SHA-256 ``36dc98c52622...`` (``final.odb``
-``6fe12c9fd15e...``) and the lane's ``final.def`` with ``d530c8d9d099...``
-(``final.odb`` ``dbe031113713...``). The whole sign-off runs of these
-layouts are the run ``closing_signoff``. The views, pins and clock tree
-paths come from ``make handoff`` on the same layouts (handoff of the closing
-build).
+layouts of the closing build, made by the flow at commit ``b90b552``, with
+the following SHA-256 digests.
+
+=====  ========================  ========================
+Level  ``final.def``             ``final.odb``
+=====  ========================  ========================
+Top    ``36dc98c52622...``       ``6fe12c9fd15e...``
+Lane   ``d530c8d9d099...``       ``dbe031113713...``
+=====  ========================  ========================
+
+The whole sign-off runs of these layouts are the run ``closing_signoff``.
+The views, pins and clock tree paths come from ``make handoff`` on the same
+layouts (handoff of the closing build).
 
 Instantiating the block
 -----------------------
@@ -195,10 +201,9 @@ At power-up, and whenever you apply the resets together, hold all of them
 low together for at least 8 ``ctl_clk`` cycles (160 ns) with every clock
 running. That clears every FIFO pointer. No register has an asynchronous
 reset, so the outputs are unknown until the reset synchronizer of their
-domain has acted. Each reset input is
-bounded inside the block as an asynchronous crossing (800 ps from the port
-to the first synchronizer stage), so you need no timing on it beyond its
-minimum length.
+domain has acted. Each reset input is bounded inside the block as an
+asynchronous crossing (800 ps from the port to the first synchronizer
+stage), so you need no timing on it beyond its minimum length.
 
 Port budgets
 ------------
@@ -282,9 +287,9 @@ Power
 The block carries its own grid. Standard-cell rows have M1 and M2
 followpins, M7 straps land on the lanes' M6 supply pins, and an M8 and M9
 mesh spans the whole outline. Its supply pins are the M9 straps, 1.6 um
-wide over the whole height: ``VDD`` at x = 10.24 + 15\ *k* um and ``VSS`` at
-2.74 + 15\ *k* um, 30 of each (top abstract from the handoff of the closing
-build).
+wide over the whole height. The ``VDD`` straps stand at x = 10.24 + 15\ *k*
+um and the ``VSS`` straps at 2.74 + 15\ *k* um, 30 of each (top abstract
+from the handoff of the closing build).
 
 Feed the block from a micro-bump array at a 30 um pitch in three rows,
 centered at y = 15.63, 45.63 and 75.63 um, the lowest over the bank strip.

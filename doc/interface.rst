@@ -1,59 +1,60 @@
 Hexastyle-STB interface
 =======================
 
-This is what you see at the ports and registers of ``stb_top`` and of the lane
-partition ``stb_lane``. The function behind them is in the specification
-(``doc/specification.rst``). Budgets count from the mean clock arrival at the
-port registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see
+You drive Hexastyle-STB through the ports and registers of ``stb_top``. Its
+hardened lane ``stb_lane`` has ports of its own, which matter when the two
+levels are timed apart. The function behind them is given in *Hexastyle-STB
+specification*. Budgets count from the mean clock arrival at the port
+registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see
 10 fF.
 
 Top ports
 ---------
 
-=====================  =====  ===========  ==============  ===================================
-Port                   Dir    Clock        Edge            Budget (max, min)
-=====================  =====  ===========  ==============  ===================================
-``core_clk``           in                  south center
-``core_rst_n``         in     async        south           bounded as an asynchronous input
-``rast_clk``           in                  south center
-``rast_rst_n``         in     async        south           bounded as an asynchronous input
-``ctl_clk``            in                  south
-``ctl_rst_n``          in     async        south           bounded as an asynchronous input
-``tx_clk[3:0]``        in                  north, bit *L*
-                                           above lane *L*
-``tx_rst_n[3:0]``      in     async        north, above    bounded as an asynchronous input
-                                           lane *L*
-``dose_data[255:0]``   in     rast_clk     south, slice    0.75 ns, 0.05 ns
-                                           *L* under lane
-                                           *L*
-``dose_valid``         in     rast_clk     south center    0.75 ns, 0.05 ns
-``dose_ready``         out    rast_clk     south center    0.75 ns, 0 ns
-``flash_go``           in     core_clk     south center    0.5 ns, 0 ns
-``flash_rdy``          out    core_clk     south center    0.5 ns, 0 ns
-``flash_last``         out    core_clk     south center    0.5 ns, 0 ns
-``flash_alarm``        out    core_clk     south center    0.5 ns, 0 ns
-``reg_req``            in     ctl_clk      south           10 ns, 0 ns
-``reg_we``             in     ctl_clk      south           10 ns, 0 ns
-``reg_addr[7:0]``      in     ctl_clk      south           10 ns, 0 ns
-``reg_wdata[31:0]``    in     ctl_clk      south           10 ns, 0 ns
-``reg_ack``            out    ctl_clk      south           10 ns, 0 ns
-``reg_rdata[31:0]``    out    ctl_clk      south           10 ns, 0 ns
-``patL_data[127:0]``   out    tx_clk[L]    north above     0.45 ns, -0.05 ns
-                                           lane *L*
-``patL_valid``         out    tx_clk[L]    north above     0.45 ns, -0.05 ns
-                                           lane *L*
-``patL_first``         out    tx_clk[L]    north above     0.45 ns, -0.05 ns
-                                           lane *L*
-``scan_en``            in     static       south           4 ns each way in shift
-``scan_in[15:0]``      in     each chain's south           4 ns each way in shift
+=====================  =====  ============  ==============  ===================================
+Port                   Dir    Clock         Edge            Budget (max, min)
+=====================  =====  ============  ==============  ===================================
+``core_clk``           in                   south center
+``core_rst_n``         in     async         south           bounded as an asynchronous input
+``rast_clk``           in                   south center
+``rast_rst_n``         in     async         south           bounded as an asynchronous input
+``ctl_clk``            in                   south
+``ctl_rst_n``          in     async         south           bounded as an asynchronous input
+``tx_clk[3:0]``        in                   north, bit *L*
+                                            above lane *L*
+``tx_rst_n[3:0]``      in     async         north, above    bounded as an asynchronous input
+                                            lane *L*
+``dose_data[255:0]``   in     rast_clk      south, slice    0.75 ns, 0.05 ns
+                                            *L* under lane
+                                            *L*
+``dose_valid``         in     rast_clk      south center    0.75 ns, 0.05 ns
+``dose_ready``         out    rast_clk      south center    0.75 ns, 0 ns
+``flash_go``           in     core_clk      south center    0.5 ns, 0 ns
+``flash_rdy``          out    core_clk      south center    0.5 ns, 0 ns
+``flash_last``         out    core_clk      south center    0.5 ns, 0 ns
+``flash_alarm``        out    core_clk      south center    0.5 ns, 0 ns
+``reg_req``            in     ctl_clk       south           10 ns, 0 ns
+``reg_we``             in     ctl_clk       south           10 ns, 0 ns
+``reg_addr[7:0]``      in     ctl_clk       south           10 ns, 0 ns
+``reg_wdata[31:0]``    in     ctl_clk       south           10 ns, 0 ns
+``reg_ack``            out    ctl_clk       south           10 ns, 0 ns
+``reg_rdata[31:0]``    out    ctl_clk       south           10 ns, 0 ns
+``patL_data[127:0]``   out    tx_clk[L]     north above     0.45 ns, -0.05 ns
+                                            lane *L*
+``patL_valid``         out    tx_clk[L]     north above     0.45 ns, -0.05 ns
+                                            lane *L*
+``patL_first``         out    tx_clk[L]     north above     0.45 ns, -0.05 ns
+                                            lane *L*
+``scan_en``            in     static        south           4 ns each way in shift
+``scan_in[15:0]``      in     each chain's  south           4 ns each way in shift
                               clock
-``scan_out[15:0]``     out    each chain's south           4 ns each way in shift
+``scan_out[15:0]``     out    each chain's  south           4 ns each way in shift
                               clock
-=====================  =====  ===========  ==============  ===================================
+=====================  =====  ============  ==============  ===================================
 
 *L* runs from 0 to 3, so the pattern ports are ``pat0_data`` to ``pat3_first``.
-The order of the pattern pins along the north edge is in ``doc/pin_order.rst``.
-Scan chain numbers are given in the specification, section Scan. In the
+The order of the pattern pins along the north edge is given in *Pattern pin
+order*. Scan chain numbers are given in the specification, section Scan. In the
 functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
 
 Dose stream
@@ -116,22 +117,22 @@ Addresses are register numbers. Reads of addresses not listed return 0, and
 writes to them are ignored. *K* is the number of candidate orders
 (``ORDER_COUNT``, 6 in this build).
 
-=========  ===============  ======  ===========  =====================================================
-Address    Name             Access  Reset        Fields
-=========  ===============  ======  ===========  =====================================================
-0x00       ``ID``           R       0x53544264   [31:8] 0x535442, [7:4] *K*, [3:0] revision 4
-0x01       ``MARGIN``       RW      0            [11:0] ceiling margin
-0x02       ``COLUMN_LIMIT`` RW      0x2000       [13:0] column peak limit
-0x03       ``STATUS``       R/W1C   0            [0] ``ORDER_REFUSED``, [1] ``COLUMN_ALARM``,
-                                                 [2] ``SUM_ERROR``, [7:4] ``PATTERN_DROP`` of
-                                                 lanes 0 to 3
-0x04       ``PEAK``         R       0            [13:0] column peak of the last checked flash
-0x05       ``FLASH_COUNT``  R       0            [31:0] flashes checked, wrapping
-0x06       ``ALARM_COUNT``  R       0            [15:0] flashes with an alarm, wrapping
-0x07       ``SLOTS``        R       0            [2s+1:2s] state of slot *s*: 0 free, 1 filling,
-                                                 2 ready, 3 playing
-0x08+k     ``ORDER``\ *k*   RW      see below    [7:0] order code of candidate *k*, for *k* < *K*
-=========  ===============  ======  ===========  =====================================================
+=========  ================  ======  ===========  =====================================================
+Address    Name              Access  Reset        Fields
+=========  ================  ======  ===========  =====================================================
+0x00       ``ID``            R       0x53544264   [31:8] 0x535442, [7:4] *K*, [3:0] revision 4
+0x01       ``MARGIN``        RW      0            [11:0] ceiling margin
+0x02       ``COLUMN_LIMIT``  RW      0x2000       [13:0] column peak limit
+0x03       ``STATUS``        R/W1C   0            [0] ``ORDER_REFUSED``, [1] ``COLUMN_ALARM``,
+                                                  [2] ``SUM_ERROR``, [7:4] ``PATTERN_DROP`` of
+                                                  lanes 0 to 3
+0x04       ``PEAK``          R       0            [13:0] column peak of the last checked flash
+0x05       ``FLASH_COUNT``   R       0            [31:0] flashes checked, wrapping
+0x06       ``ALARM_COUNT``   R       0            [15:0] flashes with an alarm, wrapping
+0x07       ``SLOTS``         R       0            [2s+1:2s] state of slot *s*: 0 free, 1 filling,
+                                                  2 ready, 3 playing
+0x08+k     ``ORDER``\ *k*    RW      see below    [7:0] order code of candidate *k*, for *k* < *K*
+=========  ================  ======  ===========  =====================================================
 
 An order code holds the plane of position *j* in bits [2\ *j*\ +1 : 2\ *j*].
 The reset codes are 0xE4 (planes 0, 1, 2, 3), 0x1B (3, 2, 1, 0), 0x8D
@@ -167,8 +168,8 @@ Pattern FIFO empty during a flash                        ``patL_valid`` = 0 in t
 Register access while the core is in reset               ``reg_ack`` rises only after the core reset has ended
                                                          and the access has been performed.
 Write to ``ORDER``\ *k* while the lanes' trackers read   The trackers read the copy of the table taken at the
-the table                                                flash start, so the order is free: a write never
-                                                         reaches the flash that plays.
+the table                                                flash start, so the order of the two does not
+                                                         matter. A write never reaches the flash that plays.
 =======================================================  ========================================================
 
 The cycle in which an access lands follows from its ``ctl_clk`` edge, so the
@@ -216,35 +217,36 @@ Lane ports
 ----------
 
 All lane inputs except ``tx_clk`` and ``tx_rst_n`` are in the ``core_clk``
-domain, and ``pat_*`` are in the ``tx_clk`` domain. Budgets between the levels
-are derived in the specification, section Clock trees and latency budget: a lane port
-register captures top data up to 100 ps after the top's sinks.
+domain, and ``pat_*`` are in the ``tx_clk`` domain. The budgets between the
+levels follow from the specification, section Clock trees and latency budget,
+and are derived in *Timing constraints*, section Budgets between the levels. A
+lane port register captures top data up to 100 ps after the top's sinks.
 
-========================  =====  ========  ================================================================
-Port                      Dir    Clock     Meaning
-========================  =====  ========  ================================================================
-``core_clk``              in               lane core clock, south edge center
-``core_rst_n``            in     core_clk  reset, already synchronized at the top, registered again here
-``tx_clk``                in               serializer clock, north edge
-``tx_rst_n``              in     async     raw serializer reset, synchronized in the lane
-``pb_word[63:0]``         in     core_clk  plane word, valid with ``pb_valid``
-``pb_valid``              in     core_clk  one-cycle pulse for each word, every second cycle while a
-                                           flash plays
-``pb_first``              in     core_clk  word 0 of a flash, with ``pb_valid``
-``pb_ceiling[11:0]``      in     core_clk  ceiling *C* of the flash, valid with ``pb_first``
-``cfg_orders[8K-1:0]``    in     core_clk  order codes, entry *k* in bits [8k+7:8k], valid with
-                                           ``pb_first`` and held for the whole flash
-``prof_tick[191:0]``      out    core_clk  final profile, tick *t* in bits [12t+11:12t], held until the
-                                           next ``prof_valid``
-``prof_valid``            out    core_clk  one-cycle pulse when ``prof_tick`` has a new profile
-``lane_status``           out    core_clk  one-cycle pulse for each dropped pattern word
-``pat_data[127:0]``       out    tx_clk    pattern word
-``pat_valid``             out    tx_clk    a word is sent this cycle
-``pat_first``             out    tx_clk    first word of a flash
-``scan_en``               in     static    scan shift enable, also the clock gates' test enable
-``scan_in[2:0]``          in     per chain chains 0 and 1 on ``core_clk``, chain 2 on ``tx_clk``
-``scan_out[2:0]``         out    per chain as ``scan_in``
-========================  =====  ========  ================================================================
+========================  =====  =========  ================================================================
+Port                      Dir    Clock      Meaning
+========================  =====  =========  ================================================================
+``core_clk``              in                lane core clock, south edge center
+``core_rst_n``            in     core_clk   reset, already synchronized at the top, registered again here
+``tx_clk``                in                serializer clock, north edge
+``tx_rst_n``              in     async      raw serializer reset, synchronized in the lane
+``pb_word[63:0]``         in     core_clk   plane word, valid with ``pb_valid``
+``pb_valid``              in     core_clk   one-cycle pulse for each word, every second cycle while a
+                                            flash plays
+``pb_first``              in     core_clk   word 0 of a flash, with ``pb_valid``
+``pb_ceiling[11:0]``      in     core_clk   ceiling *C* of the flash, valid with ``pb_first``
+``cfg_orders[8K-1:0]``    in     core_clk   order codes, entry *k* in bits [8k+7:8k], valid with
+                                            ``pb_first`` and held for the whole flash
+``prof_tick[191:0]``      out    core_clk   final profile, tick *t* in bits [12t+11:12t], held until the
+                                            next ``prof_valid``
+``prof_valid``            out    core_clk   one-cycle pulse when ``prof_tick`` has a new profile
+``lane_status``           out    core_clk   one-cycle pulse for each dropped pattern word
+``pat_data[127:0]``       out    tx_clk     pattern word
+``pat_valid``             out    tx_clk     a word is sent this cycle
+``pat_first``             out    tx_clk     first word of a flash
+``scan_en``               in     static     scan shift enable, also the clock gates' test enable
+``scan_in[2:0]``          in     per chain  chains 0 and 1 on ``core_clk``, chain 2 on ``tx_clk``
+``scan_out[2:0]``         out    per chain  as ``scan_in``
+========================  =====  =========  ================================================================
 
 The top presents word *w* of a flash on ``pb_word`` at edge 1 of its pipeline
 (the capture register) and the lane registers it at edge 2. ``prof_valid`` of

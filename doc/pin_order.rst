@@ -12,7 +12,7 @@ North edge of the lane
 ----------------------
 
 The pins are listed from west to east. They stand on M5 at an even pitch of
-whole tracks, with ``tx_clk`` on the track nearest the centre of the edge.
+whole tracks, with ``tx_clk`` on the track nearest the center of the edge.
 
 ==========  ==================================  ==========================
 Position    Pins                                Content
@@ -47,12 +47,12 @@ A beam's 16 bits are adjacent and in tick order, so the serializer's shift
 register for a beam sits over its own pins, and the lane's expander, which
 builds each beam's 16 bits from that beam's four dose bits, sits under them.
 Neither side then routes a bit across the edge. Beams run west to east in
-beam order, so the groups of neighbouring lanes also follow each other along
+beam order, so the groups of neighboring lanes also follow each other along
 the top's north edge.
 
-``pat_valid`` and ``pat_first`` qualify all 128 bits. They stand at the centre
+``pat_valid`` and ``pat_first`` qualify all 128 bits. They stand at the center
 of the edge, where every beam's shift register is equally far. ``tx_clk``
-enters at the centre for the same reason, and the lane's own ``tx_clk`` tree
+enters at the center for the same reason, and the lane's own ``tx_clk`` tree
 grows from there to both halves of the pattern registers. ``tx_rst_n`` stands
 next to the clock, since it goes to the reset synchronizer of the read side.
 
@@ -72,7 +72,7 @@ South edge of the lane
 
 The south edge is in three stretches, given as shares of the lane width from
 west to east. The pins of a stretch are placed by the pin placer for the
-shortest wires, and ``core_clk`` is fixed at the centre of the edge.
+shortest wires, and ``core_clk`` is fixed at the center of the edge.
 
 ============  ==========================================================
 Stretch       Pins
@@ -85,6 +85,6 @@ Stretch       Pins
 ============  ==========================================================
 
 The plane word enters over the lane's two banks, which the top places under
-the lane centre. The profile leaves at the east end, towards the column check
-at the top's centre for lanes 0 and 1. For lanes 2 and 3 it runs west to the
+the lane center. The profile leaves at the east end, toward the column check
+at the top's center for lanes 0 and 1. For lanes 2 and 3 it runs west to the
 column check, which the router takes on M6 over the banks.

@@ -12,8 +12,8 @@ The block is built in ASAP7 at 1.0 GHz. The top level ``stb_top`` holds the
 intake, the plane buffer of eight ``fakeram_256x64`` banks, the totalizer, the
 flash sequencer, the column check and the register file. Four copies of the
 hardened lane partition ``stb_lane`` (``u_lane0`` to ``u_lane3``) do the
-picking and expansion. Ports and registers are given in the interface
-description (``doc/interface.rst``).
+picking and expansion. Ports and registers are given in *Hexastyle-STB
+interface*.
 
 Function
 --------
@@ -69,12 +69,16 @@ is free, filling, ready or playing.
 
 An intake entry is handled as follows.
 
-- First-of-flash bit set, no slot filling: the entry starts the next slot in
-  turn, which must be free. If it is not free the entry waits.
-- First-of-flash bit set, a slot filling: the partial flash is discarded and
-  the entry restarts the same slot at word 0.
-- First-of-flash bit clear, a slot filling: the entry is the next word.
-- First-of-flash bit clear, no slot filling: the entry is discarded.
+==============  ============  ================================================
+First-of-flash  Slot filling  Handling of the entry
+==============  ============  ================================================
+set             no            It starts the next slot in turn, which must be
+                              free. If that slot is not free, the entry waits.
+set             yes           The partial flash is discarded, and the entry
+                              restarts the same slot at word 0.
+clear           yes           It is the next word of the filling slot.
+clear           no            It is discarded.
+==============  ============  ================================================
 
 The last rule makes the core discard entries after its own reset until the
 next first-of-flash entry, so flash framing survives a core reset.
@@ -137,8 +141,10 @@ is
     lambda\ :sub:`k`\ [*t*] = *c*\ :sub:`plane(k,t)` for *t* = 0 to 14, and 0 for
     tick 15.
 
-The table has *K* entries. *K* is the sizing parameter (``ORDER_COUNT``),
-planned 4, accepted 3 to 6. The table resets to the codes in the register map.
+The table has *K* entries, where *K* is the sizing parameter
+``ORDER_COUNT``. It was planned at 4, and any value from 3 to 6 is accepted.
+The table resets to the codes given in *Hexastyle-STB interface*, section
+Registers.
 
 Load tracker
 ~~~~~~~~~~~~
@@ -148,9 +154,9 @@ The tracker keeps the headroom *H*\ [*t*] = *C* - *P*\ [*t*] of the flash, where
 At group 0 of a flash *H*\ [*t*] = *C* for every tick.
 
 Tick 7 is covered by plane 3 in every order, so its load is *c*\ :sub:`3` for
-every candidate and tells them apart in no way. It is left out of the fit
-tests. A tick on which a candidate places no load always fits. Candidate *k*
-fits at offset *m* when, for every tick *t* other than 7,
+every candidate and cannot tell them apart. It is left out of the fit tests.
+A tick on which a candidate places no load always fits. Candidate *k* fits at
+offset *m* when, for every tick *t* other than 7,
 
     lambda\ :sub:`k`\ [*t*] = 0, or lambda\ :sub:`k`\ [*t*] <= *H*\ [*t*] + *m*.
 
@@ -179,18 +185,19 @@ Each lane has a pattern FIFO of 16 entries of 129 bits (the pattern and a
 first-of-flash bit, set on group 0). It crosses from ``core_clk`` to the lane's
 ``tx_clk`` with 5-bit Gray pointers.
 
-Write side (``core_clk``): one word a cycle while a flash plays. When the FIFO
-is full by the synchronized read pointer, the word is dropped and the lane
-keeps dropping until the next first-of-flash word, which is written if there is
-room. Every dropped word sets the lane's pattern-drop status bit.
+On the write side (``core_clk``), one word is written each cycle while a
+flash plays. When the FIFO is full by the synchronized read pointer, the word
+is dropped, and the lane keeps dropping until the next first-of-flash word,
+which is written if there is room. Every dropped word sets the lane's
+pattern-drop status bit.
 
-Read side (``tx_clk``): while no flash is being sent, a head word that is not
-first-of-flash is discarded, and a first-of-flash head word starts the flash
-once four words are present. While a flash is being sent, one word leaves per
-cycle with ``patL_valid`` = 1, ``patL_first`` marking the first word. A
-first-of-flash word at the head ends the flash being sent, and the next flash
-starts under the same four-word rule. A cycle with no word has ``patL_valid``
-= 0.
+On the read side (``tx_clk``), a head word that is not first-of-flash is
+discarded while no flash is being sent, and a first-of-flash head word starts
+the flash once four words are present. While a flash is being sent, one word
+leaves per cycle with ``patL_valid`` = 1, and ``patL_first`` marks the first
+word. A first-of-flash word at the head ends the flash being sent, and the
+next flash starts under the same four-word rule. A cycle with no word has
+``patL_valid`` = 0.
 
 Profile and column check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,16 +290,17 @@ the lane pipeline. Every gate enable in front of registers that have a reset
 includes the domain's synchronized reset, so a synchronous reset always reaches
 gated registers. The pattern FIFO entries have no reset and their gates open
 only on a write, because a core reset alone must keep the words that are still
-to be sent. Valid bits and FIFO pointers stay on free-running clocks. The lane pipeline gate opens while a
-flash plays and stays open until the last group is in the pattern FIFO and the
-profile is captured.
+to be sent. Valid bits and FIFO pointers stay on free-running clocks. The
+lane pipeline gate opens while a flash plays and stays open until the last
+group is in the pattern FIFO and the profile is captured.
 
 Resets
 ------
 
-Every domain has an active-low reset port, asynchronous to its clock. Scan flip-
-flops in ASAP7 have no asynchronous reset, so every register is reset
-synchronously from a reset synchronizer (``stb_reset_sync``, two flops). The
+Every domain has an active-low reset port, asynchronous to its clock. The
+scan flip-flops of ASAP7 have no asynchronous reset, so every register is
+reset synchronously from a reset synchronizer (``stb_reset_sync``, two
+flops). The
 clock must run while its reset is held. The ``core_clk`` reset is synchronized
 at the top and reaches the lanes through registers. A domain in reset tells its
 partner domains through two-flop synchronizers.
@@ -314,9 +322,10 @@ Reset            Effect of this reset alone                           Minimum le
                  column check, registers and lane pipelines reset.
                  ``dose_ready`` and ``flash_rdy`` are 0. The core
                  drains the intake FIFO and discards entries until
-                 the next first-of-flash entry. Pattern words already
-                 in the pattern FIFOs are still sent. A pending
-                 register access completes after the reset ends.
+                 the next first-of-flash entry. Pattern words
+                 already in the pattern FIFOs are still sent. A
+                 pending register access completes after the reset
+                 ends.
 ``tx_rst_n[i]``  Lane *i*'s read side discards every word in its      32 ``tx_clk`` cycles with
                  FIFO. The core side sees a synchronized copy of the  ``tx_clk[i]`` running
                  raw reset, so a stopped ``tx_clk`` cannot hide it,
@@ -331,8 +340,8 @@ held low together for at least 8 ``ctl_clk`` cycles (160 ns), with every clock
 running. That covers the longest single minimum and the notices between the
 domains, so every FIFO pointer is cleared. No register has an asynchronous
 reset, so outputs are unknown at power-up until the reset synchronizer of
-their domain has acted. The first access after each reset
-ends is served in the normal way.
+their domain has acted. The first access after a reset ends is served in the
+normal way.
 
 Size
 ----
@@ -425,13 +434,13 @@ Every ``core_clk`` sink at both levels must arrive inside one 100 ps window at
 SS with the late derate, so that the skew across the hierarchy stays within
 its 100 ps target without scheduled offsets. All figures of this section are
 latest arrivals at SS with the late derate on extracted wires, as the clock
-targets script measures them. The window is 290 to 390 ps: top sinks at 290
-to 340 ps, under the 350 ps cap, and lane flops at 330 to 390 ps. A lane pin
-is reached about 130 ps after the port, and the lane's own tree adds 205 to
-255 ps behind its pin, with a skew under 50 ps, inside its 80 ps target. The
-lane's own run reads about 20 ps more, since it counts the driving cell of
-its constraints, which the top's pin driver replaces. The lane's ``tx_clk``
-tree is held to at most 150 ps from its pin.
+targets script measures them. The window is 290 to 390 ps. Top sinks arrive
+at 290 to 340 ps, under the 350 ps cap, and lane flops at 330 to 390 ps. A
+lane pin is reached about 130 ps after the port, and the lane's own tree adds
+205 to 255 ps behind its pin, with a skew under 50 ps, inside its 80 ps
+target. The lane's own run reads about 20 ps more, since it counts the
+driving cell of its constraints, which the top's pin driver replaces. The
+lane's ``tx_clk`` tree is held to at most 150 ps from its pin.
 
 Each lane pin's driver can be padded when the pin comes earlier than a target
 taken from the lane's own clock report. The pins arrive later than that
@@ -465,11 +474,10 @@ Every functional register becomes a scan flip-flop after the floorplan. Chains
 are stitched by location after the first global placement, one clock domain
 each. A synchronizer's second stage follows its first stage in the chain, so
 the first stage feeds no other flop's scan input, and no chain ends on a first
-stage. A lane has two
-``core_clk`` chains and one ``tx_clk`` chain (``scan_in[2:0]``, chain 2 on
-``tx_clk``). The top has two ``core_clk`` chains, one ``rast_clk`` chain and
-one ``ctl_clk`` chain on ``scan_in[3:0]``, and brings chain *c* of lane *L*
-out on ``scan_in[4 + 3L + c]``.
+stage. A lane has two ``core_clk`` chains and one ``tx_clk`` chain
+(``scan_in[2:0]``, chain 2 on ``tx_clk``). The top has two ``core_clk``
+chains, one ``rast_clk`` chain and one ``ctl_clk`` chain on ``scan_in[3:0]``,
+and brings chain *c* of lane *L* out on ``scan_in[4 + 3L + c]``.
 
 RTL freeze
 ----------

@@ -34,7 +34,7 @@ corner_liberty() {
   echo "$files $platform/lib/NLDM/fakeram_256x64.lib"
 }
 
-# Time every mode at the slow and the fast corner
+# Time one mode at one corner
 run_one() {
   local mode=$1 corner=$2 sdc=$3 log=$4
   local liberty
@@ -44,6 +44,7 @@ run_one() {
     sta -no_init -no_splash -threads 4 -exit "$root/tests/flat/flat_timing.tcl" >"$log" 2>&1
 }
 
+# Time both modes at the slow and the fast corner
 failed=0
 for mode in func shift; do
   for corner in SS FF; do

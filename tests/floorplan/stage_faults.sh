@@ -29,7 +29,7 @@ export PLATFORM_DIR SYNTH_NETLIST LANE_LEF LANE_LIB
 export NUM_CORES=4
 export TOP_FLOW=flow/stb_top
 
-# Record one case: name, expected message, log
+# Record one case (name, expected message, log, exit status)
 expect_failure() {
   local name=$1 message=$2 log=$3 status=$4
   if [ "$status" -ne 0 ] && grep -q -- "$message" "$log"; then

@@ -58,7 +58,7 @@ fi
 
 # Copy the kit's cell models for every Vt, with a 10 ps delay on each flop's
 # output. Clock gates and buffers have no delay here, so the delay keeps a
-# flop behind them from taking its neighbour's new value in the same shift.
+# flop behind them from taking its neighbor's new value in the same shift.
 # The kit's files repeat the same primitives, which go once into a file of
 # their own.
 echo "scan: preparing cell models in $build/models"
@@ -95,7 +95,7 @@ for flavour in L SL; do
   sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$root/tb/models/icg_asap7.sv" >"$build/models/icg_${flavour}.sv"
 done
 
-# Trace the chains and shift through them: name, expected chains, netlists
+# Shift through the chains of one netlist (name, chain list, netlists)
 shift_run() {
   local name=$1
   local chains=$2

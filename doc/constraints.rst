@@ -118,7 +118,7 @@ Budgets between the levels
 
 The lane is timed alone with budgets that stand for the top around it. They
 follow from the clock latency window of the specification (section Clock
-trees and latency budget). Top sinks see ``core_clk`` at 290 to 345 ps, and
+trees and latency budget). Top sinks see ``core_clk`` at 290 to 340 ps, and
 lane registers at 330 to 390 ps, so the lane's mean register arrival is about
 360 ps. All figures below are at the slow corner.
 
@@ -126,7 +126,7 @@ lane registers at 330 to 390 ps, so the lane's mean register arrival is about
 ``cfg_orders``, ``core_rst_n``, ``scan_en``, ``scan_in[1:0]``). Registers in
 the top's strip beside the banks launch them at edge 1. These are the capture
 register beside each bank, the flash sequencer and the reset control. A top
-sink switches at least 20 ps before the lane's earliest register, and no
+sink switches about 10 ps before the lane's earliest register at SS, and no
 credit is taken for that. Its clock-to-output is about 70 ps, and
 ``cfg_orders`` travels up to 220 um from the sequencer at the south center to
 lanes 0 and 3, which takes up to 380 ps with repeaters. The top's share is
@@ -143,10 +143,12 @@ sink can switch up to 70 ps before the lane mean, which the lane's outputs
 lose. The wire from lanes 0 and 3 to the column check takes about 150 ps,
 the four-operand sum about 390 ps and the setup about 35 ps. The output delay
 is therefore 70 + 575 = 645 ps, kept at 650 ps, and the lane keeps 320 ps
-from its register clock to the pin. Every top sink switches before the lane's
-earliest register (the top's tree places the lane pin so that the lane's
-registers land after the top's sinks), so a lane output cannot race the top's
-capture, and the minimum output delay is 0.
+from its register clock to the pin. The minimum output delay is 0, because
+at SS the latest top sink switches about 10 ps before the lane's earliest
+register. With the hold derates the latest top sink can come some 20 ps
+after it, so hold on these outputs rests on the top's own repair, which times
+them against the lane's fast view, and on the flat timing check (review
+finding DR-24).
 
 **Pattern outputs** (``pat_data``, ``pat_valid``, ``pat_first``,
 ``scan_out[2]``). The top's pins have 450 ps and -50 ps against ``tx_clkL``.

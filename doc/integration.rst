@@ -312,8 +312,8 @@ Lane VDD      0.5%         0.39% (2.8 mV)               ``closing_signoff``
 Lane VSS      0.5%         0.42% (2.9 mV)               ``closing_signoff``
 ============  ===========  ===========================  =====================
 
-The worst drop of the top lies at a bank, and the two levels add to 2.64%
-of the 3% on each rail. The banks have a typical timing view only and no
+The worst drop of the top lies at a bank. The two levels add to 2.47% on VDD
+and 2.64% on VSS, against the 3% of each rail. The banks have a typical timing view only and no
 power view, so their power is what that view states plus the 4 mW for every
 bank that the limits add. The top's figures are therefore estimates.
 

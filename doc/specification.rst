@@ -389,7 +389,9 @@ which fits the row grid, and the die is built around it.
 Item                       Size
 =========================  ===========================================================
 Die                        448.0 x 91.3 um (4.9:1), 7 um margins east and west
-Lane footprint             about 104 x 42 um (58% of 16,458 cells), four in a row
+Lane footprint             about 104 x 42 um (58% of the 16,458 cells that the
+                           final lane synthesis gives, run ``closing_signoff``),
+                           four in a row
                            along the north edge
 Channels between lanes     6 um (limit 12 um)
 North strip                3 um: pattern output buffers and ``tx_clk`` entries
@@ -435,7 +437,8 @@ SS with the late derate, so that the skew across the hierarchy stays within
 its 100 ps target without scheduled offsets. All figures of this section are
 latest arrivals at SS with the late derate on extracted wires, as the clock
 targets script measures them. The window is 290 to 390 ps. Top sinks arrive
-at 290 to 340 ps, under the 350 ps cap, and lane flops at 330 to 390 ps. A
+at 290 to 340 ps, under the 350 ps cap that holds for every sink outside
+the lanes, and lane flops at 330 to 390 ps, far under their 595 ps cap. A
 lane pin is reached about 130 ps after the port, and the lane's own tree adds
 205 to 255 ps behind its pin, with a skew under 50 ps, inside its 80 ps
 target. The lane's own run reads about 20 ps more, since it counts the

@@ -32,12 +32,12 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_notice_stage
 # Bound the pattern FIFO write pointer into the tx domain. Every bit of the
 # Gray code must reach the first stage within a period less the launch skew.
 set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $write_pointer_stage
-# Drop hold on the same paths, because the synchronizer absorbs any arrival
+# Drop hold on the same paths
 set_false_path -hold -from [get_clocks core_clk] -to $write_pointer_stage
 
 # Bound the pattern FIFO read pointer into the core domain, for the same reason
 set_max_delay -ignore_clock_latency 800 -from [get_clocks $lane_tx_clock] -to $read_pointer_stage
-# Drop hold on the same paths, because the synchronizer absorbs any arrival
+# Drop hold on the same paths
 set_false_path -hold -from [get_clocks $lane_tx_clock] -to $read_pointer_stage
 
 # Bound the pattern words read on tx_clk. A word is written a whole pointer

@@ -21,11 +21,11 @@ set_max_delay -ignore_clock_latency 800 -from [get_ports core_rst_n] -to $core_r
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
 # Bound the raw rast_clk reset likewise
 set_max_delay -ignore_clock_latency 800 -from [get_ports rast_rst_n] -to $rast_reset_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_ports rast_rst_n] -to $rast_reset_stage
 # Bound the raw ctl_clk reset likewise
 set_max_delay -ignore_clock_latency 800 -from [get_ports ctl_rst_n] -to $ctl_reset_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_ports ctl_rst_n] -to $ctl_reset_stage
 
 # Bound the raw tx resets up to the lane pins. They are asynchronous, and the
@@ -37,25 +37,25 @@ set_false_path -hold -to [get_pins u_lane*/tx_rst_n]
 # Bound the reset notices between the domains. Each crosses as a level through
 # a two-flop synchronizer, so only its delay matters.
 set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_notice_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_clocks core_clk] -to $core_notice_stage
 # Bound the rast_clk reset notice into the core domain likewise
 set_max_delay -ignore_clock_latency 800 -from [get_clocks rast_clk] -to $rast_notice_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_clocks rast_clk] -to $rast_notice_stage
 # Bound the ctl_clk reset notice into the core domain likewise
 set_max_delay -ignore_clock_latency 800 -from [get_clocks ctl_clk] -to $ctl_notice_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_clocks ctl_clk] -to $ctl_notice_stage
 
 # Bound the intake FIFO write pointer to 150 ps. The FIFO keeps up with the
 # dose stream only while each Gray pointer crossing is that short.
 set_max_delay -ignore_clock_latency 150 -from [get_clocks rast_clk] -to $intake_write_stage
-# Drop hold on the same paths, because the synchronizer absorbs any arrival
+# Drop hold on the same paths
 set_false_path -hold -from [get_clocks rast_clk] -to $intake_write_stage
 # Bound the intake FIFO read pointer to 150 ps, for the same reason
 set_max_delay -ignore_clock_latency 150 -from [get_clocks core_clk] -to $intake_read_stage
-# Drop hold on the same paths, because the synchronizer absorbs any arrival
+# Drop hold on the same paths
 set_false_path -hold -from [get_clocks core_clk] -to $intake_read_stage
 
 # Bound the intake entries and their first-of-flash bits read on core_clk. An
@@ -66,11 +66,11 @@ set_false_path -hold -from $intake_words -to [get_clocks core_clk]
 
 # Bound the register request and acknowledge levels
 set_max_delay -ignore_clock_latency 800 -from [get_clocks ctl_clk] -to $request_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_clocks ctl_clk] -to $request_stage
 # Bound the acknowledge level into the ctl_clk domain likewise
 set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $acknowledge_stage
-# Drop hold on the same path, because the synchronizer absorbs any arrival
+# Drop hold on the same path
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_stage
 
 # Bound the access fields read on core_clk. They are held from before the

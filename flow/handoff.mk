@@ -35,7 +35,7 @@ handoff:
 
 handoff-views: $(call handoff_files,stb_lane) $(call handoff_files,stb_top)
 
-# Run one handoff session in the router: script, level, corner, then settings
+# Run one handoff script in the router (script, level, corner, settings)
 define run_handoff
 	$(if $(PNR),,$(error PNR, the router's command, is not set))
 	@mkdir -p $(HANDOFF)/logs
@@ -94,8 +94,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,stb_lane,$(mode),,$(HANDO
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,stb_top,$(mode),\
   $(HANDOFF_BANK_LIB) $(HANDOFF_LANE_LAYOUT)/views/stb_lane_SS.lib,$(HANDOFF_TOP_LAYOUT))))
 
-# Write the top's timing view of each corner in a session of its own, from
-# constraints without the driving cells, and the abstract from the SS session
+# Write the top's timing view of each corner in a run of its own, from
+# constraints without the driving cells, and the abstract from the SS run
 define top_views_rule
 $(HANDOFF_TOP)/stb_top_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_TOP)/stb_top.lef) &: $(HANDOFF_TOP)/views_$(1).sha
 	$$(call run_handoff,top_views,stb_top,$(1),SDC_DRIVING_CELLS=0 \

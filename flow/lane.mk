@@ -29,7 +29,7 @@ gds-lane: $(LANE_BUILD)/final.gds
 views-lane: $(LANE_VIEW_FILES)
 image-lane: $(LANE_IMAGE) $(LANE_ROUTED_IMAGE)
 
-# Run one layout stage in a session of its own: stage script, corner, threads
+# Run one layout stage in a process of its own (stage, corner, threads)
 define run_lane_stage
 	@mkdir -p $(LANE_BUILD)/logs
 	@echo "lane: $(1) at corner $(2)"
@@ -105,7 +105,7 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sha
 	set -o pipefail; LANE_PLATFORM='$(LANE_PLATFORM)' $(KLAYOUT) -zz -r flow/stb_lane/gds.py \
 	  -rd def_file=$(LANE_BUILD)/final.def -rd out_file=$@ 2>&1 | tee $(LANE_BUILD)/logs/gds.log
 
-# Write the abstract and one timing view per corner, each in its own session
+# Write the abstract and one timing view per corner, each in its own run
 $(LANE_BUILD)/views/stb_lane_SS.lib $(LANE_BUILD)/views/stb_lane.lef &: $(LANE_BUILD)/views.sha
 	$(call run_lane_stage,views,SS)
 

@@ -1,4 +1,4 @@
-# Handoff session setup
+# Handoff setup
 
 set platform $::env(PLATFORM_DIR)
 set design $::env(HANDOFF_DESIGN)

@@ -73,7 +73,7 @@ proc port_net {port} {
   return $net
 }
 
-# Return the centre of an instance in microns
+# Return the center of an instance in microns
 proc inst_center {inst} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$inst getBBox]

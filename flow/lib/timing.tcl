@@ -1,7 +1,7 @@
 # Timing checks and reports
 
 # Read an SDC and fail on every object query that matched nothing. A typo in
-# a port or pin pattern would else drop its constraint with only a warning.
+# a port or pin pattern would otherwise drop its constraint with only a warning.
 proc read_sdc_checked {file} {
   set ::sdc_misses {}
   set queries {get_ports get_pins get_cells get_nets get_clocks}

@@ -11,8 +11,8 @@ set_wire_rc -clock -layer M5
 
 # Build both trees from SLVT buffers, with skew bounded so that the builder
 # does not trade it for slack. RVT buffers gave 285 to 345 ps on core_clk,
-# above the lane's 210 to 250 ps share of the latency budget, and clusters of
-# 16 sinks brought the core_clk skew from 61 to 40 ps. Gated branches are
+# too late for the lane's share of the latency budget, and clusters of 16
+# sinks brought the core_clk skew from 61 to 40 ps. Gated branches are
 # balanced against the free ones.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
@@ -40,8 +40,8 @@ estimate_parasitics -placement
 report_stage_timing "cts before repair" $reports/cts_before_repair.rpt
 
 # Buffer every data input that reaches logic directly, so that each port has
-# its own buffer, and keep later repair from taking it out again. Clock ports and the scan enable, which has its own tree,
-# are left out.
+# its own buffer, and keep later repair from taking it out again. Clock ports
+# and the scan enable, which has its own tree, are left out.
 foreach port [all_inputs -no_clocks] {
   set net [get_nets -quiet -of_objects $port]
   if {$net eq "" || [[ord::get_db_block] findNet [get_full_name $net]] eq "NULL" ||

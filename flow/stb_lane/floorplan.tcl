@@ -46,7 +46,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # Hold each beam's pattern output registers and their port drivers in a
-# strip under that beam's pins, and the control outputs under the centre
+# strip under that beam's pins, and the control outputs under the center
 # group of pins. The 700 ps output budget leaves them no room to stand back.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($units)}]
@@ -96,7 +96,7 @@ set band_bottom [expr {$strip_bottom - $band_height}]
 region_create pattern $pattern_cells [list $core_left $band_bottom $core_right $strip_bottom]
 
 # Hold the tracker loop in a compact region, twice as wide as high, at the
-# centre of the rest of the core
+# center of the rest of the core
 set tracker_cells [region_cells {u_tracker.*}]
 set tracker_area [region_area $tracker_cells $region_density]
 set tracker_height [expr {min(sqrt($tracker_area / 2.0), $band_bottom - $core_bottom)}]

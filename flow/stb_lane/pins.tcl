@@ -74,7 +74,7 @@ proc free_track_x {x} {
 set taken {}
 
 # List the north pins from west to east: beams 0 to 3, the controls and the
-# clock at the centre, then beams 4 to 7, each beam's ticks 0 to 15 together
+# clock at the center, then beams 4 to 7, each beam's ticks 0 to 15 together
 set north {}
 for {set bit 0} {$bit < 64} {incr bit} {
   lappend north "pat_data\[$bit\]"
@@ -88,7 +88,7 @@ if {[lsort $north_ports] ne [lsort $north]} {
   error "pins: north ports differ from the pin order"
 }
 
-# Spread the north pins evenly on whole tracks, tx_clk at the centre. A pin
+# Spread the north pins evenly on whole tracks, tx_clk at the center. A pin
 # that would stand on a strap moves to the nearest free track.
 set step [expr {int(($die_width - 2 * $corner_gap) / $track_pitch / [llength $north])}]
 set clock_index [lsearch -exact $north tx_clk]
@@ -109,7 +109,7 @@ foreach name $north {
 }
 puts "pins: [llength $north] north pins every [expr {$step * $track_pitch}] um, $moved moved off the straps"
 
-# Put core_clk at the centre of the south edge
+# Put core_clk at the center of the south edge
 set taken {}
 place_pin -pin_name core_clk -layer $pin_layer -location [list [free_track_x $centre] 0] \
   -force_to_die_boundary

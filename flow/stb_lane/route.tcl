@@ -15,7 +15,7 @@ if {$markers > 0} {
 }
 
 # Fill the rows with plain fillers of every threshold flavour in use, since a
-# gap must match the implant of its neighbours
+# gap must match the implant of its neighbors
 set fillers {}
 foreach {flavour tag} $flavours {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

@@ -6,7 +6,7 @@ set views $build/views
 file mkdir $views
 
 # Read the constraints without their driving cells. The timing model would
-# else count the port driver into every arc, and the top adds its own.
+# otherwise count the port driver into every arc, and the top adds its own.
 set ::env(SDC_DRIVING_CELLS) 0
 
 set lane_database $build/final.odb
@@ -21,7 +21,7 @@ unset_timing_derate
 write_timing_model -library_name stb_lane_$corner $views/stb_lane_$corner.lib
 puts "views: wrote $views/stb_lane_$corner.lib"
 
-# Write the abstract once, from the slow session
+# Write the abstract once, at the slow corner
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/stb_lane.lef
   puts "views: wrote $views/stb_lane.lef"

@@ -102,7 +102,7 @@ proc drc_marker_count {file} {
 }
 
 # Fill the rows with plain fillers of every threshold flavour, since a gap
-# must match the implant of its neighbours
+# must match the implant of its neighbors
 proc fill_rows {} {
   set fillers {}
   foreach flavour {R L SL} {

@@ -18,7 +18,7 @@ sdc = ["constraints/stb_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/stb_lane.shift.sdc"]
 
-# Lane port budgets between the levels, derived in doc/constraints.rst
+# Lane port budgets between the levels, derived in Timing constraints, section Budgets between the levels
 [[timing.port]]
 name = "pat_*"
 modes = ["func"]

@@ -1301,14 +1301,20 @@ module stb_tb;
       fail("dose_ready is not 1 two rast_clk cycles after the core left a reset of all domains");
   endtask
 
-  // All domains together, from a ctl_clk negative edge, for 8 ctl_clk cycles
-  task automatic pulse_all_resets(bit noise);
-    @(negedge ctl_clk);
+  // All domains together, from a ctl_clk negative edge, for 8 ctl_clk cycles. A tx_lag
+  // starts the other resets at once and holds the tx_clk resets back by that many core_clk
+  // cycles, so the lane cores are in reset before the tx reset notice reaches them.
+  task automatic pulse_all_resets(bit noise, int tx_lag = 0);
+    if (tx_lag == 0)
+      @(negedge ctl_clk);
+    else
+      @(negedge core_clk);
     reset_noise = noise;
     core_rst_n = 0;
     rast_rst_n = 0;
     ctl_rst_n = 0;
-    tx_rst_n = '0;
+    if (tx_lag == 0)
+      tx_rst_n = '0;
     in_core_reset = 1;
     in_ctl_reset = 1;
     for (int lane = 0; lane < LANES; lane++)
@@ -1321,6 +1327,13 @@ module stb_tb;
     ctl_quiet_to = ctl_edges + 8;
     core_reset_cuts(core_cycle, 0);
     reg_req = 0;
+    if (tx_lag > 0) begin
+      repeat (tx_lag) @(posedge core_clk);
+      @(negedge core_clk);
+      tx_rst_n = '0;
+      core_quiet_to += tx_lag;
+      @(posedge ctl_clk);
+    end
     repeat (8) @(posedge ctl_clk);
     @(negedge ctl_clk);
     core_rst_n = 1;
@@ -1751,6 +1764,35 @@ module stb_tb;
         plan(random_flash($urandom_range(6)));
     end
     drain(10 * 2500);
+    check_result_registers(1);
+  endtask
+
+  // Reset all domains with the tx_clk resets 8 core_clk cycles behind the others, while the
+  // first groups of a flash are in the pattern FIFOs. The pattern FIFO pointers are then
+  // cleared only in the overlap of the core reset and the tx reset notice, and no old
+  // word, the first one of that flash included, may be sent after the release.
+  task automatic run_reset_staggered();
+    int id;
+    note("all resets together, the tx_clk resets 8 core_clk cycles late, at group 8 of a flash");
+    quiet_handshake(4000);
+    pulse_all_resets(0);
+    check_reset_registers(1);
+    id = flashes.size();
+    plan(random_flash(0));
+    while (core_order.size() == 0)
+      @(posedge core_clk);
+    go_mode = GO_ONCE;
+    while (played.size() == 0)
+      @(posedge core_clk);
+    while (core_cycle < flashes[id].start_cycle + 14)
+      @(posedge core_clk);
+    note($sformatf("resets in group %0d of flash %0d on lane 0", lane_count[0], id));
+    pulse_all_resets(0, 8);
+    check_reset_registers(1);
+    for (int f = 0; f < 2; f++)
+      plan(random_flash(f));
+    go_mode = GO_HOLD;
+    drain(2 * 2500);
     check_result_registers(1);
   endtask
 
@@ -2245,6 +2287,60 @@ module stb_tb;
     configure(cfg_now);
   endtask
 
+  // Flashes in which the first four groups leave one tick's headroom just short of a
+  // count and then place plane 3 on that tick with no load, under the reset orders.
+  // Tick 11: two counts of 8 on plane 2 at offset 8 take candidates 0 and 1 and leave
+  // ticks 3 to 6 and 8 to 11 at -1, one plane 1 beam takes candidate 0, and a last
+  // count of 8 on plane 2 would fit candidate 2 at offset 8 only with tick 11 at 0 or
+  // more, so it falls back to candidate 3. Tick 13: counts of 2 and 6 on plane 1 leave
+  // tick 13 at 0, a count of 8 takes candidate 0 at offset 8, and a single beam would
+  // fit candidate 3 at offset 0 only with tick 13 at 1 or more, so it takes candidate 0.
+  function automatic int short_tick_flash(int tick, output stb_config cfg);
+    int id;
+    stb_flash flash;
+    int count [4];
+    int dose [4];
+    cfg = new();
+    if (tick == 11) begin
+      count = '{8, 8, 1, 8};
+      dose = '{4, 4, 2, 4};
+      cfg.margin = 0;
+    end else begin
+      count = '{2, 6, 8, 1};
+      dose = '{2, 2, 2, 2};
+      cfg.margin = 3;
+    end
+    id = new_flash($sformatf("tick %0d short of its count", tick));
+    flash = flashes[id];
+    for (int w = 0; w < WORDS; w++)
+      flash.dose[w] = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < 4; g++)
+        for (int b = 0; b < count[g]; b++)
+          flash.dose[g / 2][64*lane + 4*(8*(g % 2) + b) +: 4] = 4'(dose[g]);
+    return id;
+  endfunction
+
+  task automatic run_short_tick();
+    stb_config cfg;
+    int id;
+    note("headroom of ticks 11 and 13 short of a count after plane 3 placed there with no load");
+    for (int i = 0; i < 2; i++) begin
+      int tick;
+      tick = (i == 0) ? 11 : 13;
+      quiet_handshake(4000);
+      id = short_tick_flash(tick, cfg);
+      cfg_now = cfg.copy();
+      configure(cfg);
+      plan(id);
+      go_mode = GO_HOLD;
+      drain(4000);
+      note($sformatf("tick %0d short: picks %0d/%0d/%0d", tick, flashes[id].rule_count[0],
+                     flashes[id].rule_count[1], flashes[id].rule_count[2]));
+    end
+    check_result_registers(1);
+  endtask
+
   // ------------------------------------------------------------------
   // Check the end of the run
 
@@ -2323,6 +2419,7 @@ module stb_tb;
         run_reset_core();
         run_reset_rast_ctl();
         run_reset_tx();
+        run_reset_staggered();
       end
       "resets_all": run_reset_all();
       "review": begin
@@ -2333,6 +2430,7 @@ module stb_tb;
         run_cases();
         run_tick_edge();
         run_result_meets_access();
+        run_short_tick();
       end
       "txstop": begin
         run_reset_tx_early();

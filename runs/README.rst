@@ -37,7 +37,7 @@ Top, crossing proof        equiv      -         -         -         -          -
 Top, bank pin edges        sign-off   -         -         -         -          350    -           ``stb_top_drc_banks``
 Both levels, IR and power  sign-off   -         -         -         -          -      -           ``ir_levels``
 Top with lanes, flat       flat       +25.2     0         +3.7      -          -      -           ``stb_top_clock_trunk``
-Top, drc windows           sign-off   -         -         -         -          334    -           ``stb_top_drc_banks``
+Top, drc windows           sign-off   -         -         -         -          342    -           ``stb_top_drc_banks``
 Top, routed crossing       equiv      -         -         -         -          -      -           ``equivalence_crossings``
 Lane, release 1.0          sign-off   +24.5     0         +4.6      -          0      2,827       ``release_1_0``
 Top, release 1.0           sign-off   +16.7     0         +4.9      -          334    2,796       ``release_1_0``
@@ -47,6 +47,6 @@ Synthesis areas are cell areas without the banks. Placement areas are
 standard-cell areas. The lane row lists routing cells over capacity from a
 trial global route in place of an overflow figure. Hold after the clock tree
 is the worst over the corners loaded; the sign-off rows give the fast
-corner. The top's DRC markers (350 on an earlier layout, 190 to 334 a draw
+corner. The top's DRC markers (350 on an earlier layout, 190 to 342 a draw
 on the final one) are M4 spacing at the banks' own pin edges.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -81,6 +81,6 @@ Not run or not covered
   part of ``make signoff``. It fails as laid out at the scan inputs (run
   ``equivalence_crossings``).
 - The drc draw of each run covers 90 of the top's 450 windows. The draws
-  made on this layout cover 295 (run ``stb_top_drc_banks``).
+  made on this layout cover 370 (run ``stb_top_drc_banks``).
 - The clean-clone CI run (``.ci/run``) was made separately on the same
   commit, with an empty home folder.

@@ -118,7 +118,34 @@ seed 45   17        18           257          96            268      11.3
 seed 47   12        15           272          104           310      10.9
 seed 48   11        13           285          111           306      10.8
 seed 53   13        10           295          119           290      11.2
+seed 4    14        12           307          127           248      5.6
+seed 42   13        10           317          132           246      5.5
+seed 54   16        8            325          138           242      5.7
+seed 30   10        7            332          144           328      5.3
+seed 46   16        6            338          149           262      5.5
+seed 18   12        6            344          154           282      5.4
+seed 3    7         6            350          156           338      5.3
+seed 57   16        5            355          161           248      5.3
+seed 34   10        5            360          165           340      5.2
+seed 31   12        5            365          169           342      5.2
+seed 50   11        5            370          172           282      5.2
 ========  ========  ===========  ===========  ============  =======  =======
+
+The last eleven seeds ran the same way at eight threads, from 19:46 to 20:49
+(seed 4 was chosen from its draw on the kept layout). With the eleven runs
+before them, the union is 370 of the 450 windows: 198 of the 225 over the
+bank strip and 172 of the 225 over the lanes. ``run.sh`` over all 22 runs
+(``WORK=build/h_drc/check3``, 12 minutes) printed::
+
+    drc banks: pin sites with markers over 22 runs: 280, of 280 sites in the abstracts
+    drc banks: windows FAILED: DRC WINDOWS OPEN: 80 windows not covered
+    drc_windows: union 370 of 450 windows
+    27 passed, 23 failed
+
+Each of the 22 runs passed with ``--allow-flush-access`` and failed strictly,
+as below, and the five bad copies failed as they must.
+
+For the first eleven runs alone:
 
 The ten seeds ran one after another from 16:19 to 18:18, about two hours with
 the probes beside them. The whole run's drc took 7.5 minutes of its own. The union is 295 of
@@ -147,30 +174,31 @@ further markers per run fall in the 15 rules that stock blocks break too,
 which the sign-off does not judge (most of them ``AUX.2`` rules of the vias
 V2 to V7), and they are not placed here.
 
-155 windows were never run: 49 over the bank strip and 106 over the lanes.
+After all 22 runs, 80 windows were never run: 27 over the bank strip and 53
+over the lanes.
 
 ======  =========  =====================================================
 Row     Unchecked  Columns
 ======  =========  =====================================================
-0       13         6 12 17 20 23 27 28 32 33 34 38 42 44
-1       12         1 2 8 16 17 20 24 25 32 33 35 39
-2       12         0 5 6 10 17 23 25 33 35 42 43 44
-3       11         0 1 2 5 9 16 32 35 38 39 43
-4       1          5
-5       20         0 3 4 5 7 8 9 12 13 19 22 26 28 33 34 37 39 41 42 44
-6       31         0 2 5 6 8 9 12 13 15 16 17 18 19 20 21 22 23 25 26 27 29 30 33 34 35 36 37 39 42 43 44
-7       26         2 3 5 7 8 11 12 13 14 15 17 19 20 21 24 25 27 30 31 32 33 36 39 40 41 43
-8       22         0 4 5 7 8 12 13 16 17 18 20 25 27 28 31 33 35 36 40 41 42 44
-9       7          4 11 18 32 33 37 38
+0       6          12 20 23 32 34 44
+1       5          1 2 8 16 20
+2       8          0 5 17 23 25 42 43 44
+3       8          0 1 2 9 32 35 39 43
+4       0
+5       12         3 4 7 8 9 13 19 22 26 34 37 41
+6       17         0 2 6 9 16 17 18 22 23 25 27 33 35 36 42 43 44
+7       11         2 3 8 11 13 15 17 19 21 30 39
+8       13         4 8 12 16 17 18 20 25 33 35 36 41 44
+9       0
 ======  =========  =====================================================
 
 The window number is 45 x row + column. The full list is in
-``build/h_drc/check/windows.log``. The draw reaches these windows seldom. Of
-the 155, 39 were in none of the 48 draws and 84 in one or two. A run of the
-best remaining seed added only 10 to 15 windows at the end, because most of
-its 90 windows fall on the heavily drawn bank edges. At that rate the rest
-would take at least another ten to fifteen runs of 11 minutes, with far more
-probes to find seeds that reach the 39 windows never drawn so far.
+``build/h_drc/check3/windows.log``. The draw reaches these windows seldom. Of
+the 155 left after the first eleven runs, 39 were in none of the 48 draws
+probed then and 84 in one or two. The last
+runs of the best remaining seeds added only 5 windows each, because most of
+their 90 windows fall on the heavily drawn bank edges, so the rest would
+take many more runs and probes.
 
 Negative tests
 --------------
@@ -200,9 +228,9 @@ the pin and comes no nearer to the bar than the pin itself. Both verdicts are
 printed in every run of ``run.sh``, which therefore ends with failures listed
 as misses.
 
-The 450 windows were not all covered. Eleven runs on the closing build left
-155 windows unchecked, 106 of them over the lanes, because the draw reaches
-them seldom (see Windows). Those runs together marked all 280 abstract sites. The
+The 450 windows were not all covered. 22 runs on the closing build left 80
+windows unchecked, 53 of them over the lanes, because the draw reaches them
+seldom (see Windows). Those runs together marked all 280 abstract sites. The
 lanes are read from their LEF, not their GDS, so the script does not see
 lane metal that the abstract omits. Rules other than M4.S.2 were not judged
 by the check and are not looked at here.

@@ -308,5 +308,9 @@ are listed as weaknesses in the README.
      - minor
      - Open as written. Hold across the boundary is covered by the top's
        repair and by flat timing (FF hold +3.7 ps). A minimum output delay of
-       about -20 ps for the lane is the fix at the lane's level.
-     - Flat timing at FF, the top's sign-off run.
+       about -20 ps for the lane is the fix at the lane's level. The release
+       lane already meets it with 43.9 ps to spare at FF, and a lane rebuilt
+       with the bound costs 13 cells and no slack. The bound goes into the
+       next layout build, because a new lane layout moves the top's too.
+     - Flat timing at FF, the top's sign-off run, the lane output report and
+       the trial lane (run ``lane_output_hold``).

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import glob
+import hashlib
 import math
 import os
 import re
@@ -118,11 +119,43 @@ def read_markers(run):
     return markers
 
 
+def layout_digest(def_path):
+    try:
+        return hashlib.sha256(open(def_path, "rb").read()).hexdigest()[:16]
+    except OSError as error:
+        raise InputError(f"cannot read {def_path}: {error}")
+
+
+# Read the windows that earlier runs of the same layout covered
+def read_covered(path, digest, total):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    layout = None
+    windows = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "layout" and len(words) == 2:
+            layout = words[1]
+        elif words[0] == "covered" and all(word.isdigit() and int(word) < total for word in words[1:]):
+            windows.update(int(word) for word in words[1:])
+        else:
+            raise InputError(f"{path}:{number}: cannot read '{line.strip()[:80]}'")
+    if layout != digest:
+        raise InputError(f"{path} lists windows of layout {layout}, not of this one ({digest})")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the drc windows that runs covered, and their union")
     parser.add_argument("runs", nargs="+", help="--out folders of drc runs")
     parser.add_argument("--def", dest="def_path", required=True, help="the layout, for the die area")
     parser.add_argument("--rule", action="append", default=[], help="count markers of this rule in each window")
+    parser.add_argument("--covered", help="windows that earlier runs of the same layout covered")
+    parser.add_argument("--write-covered", help="write the union to this file, in the form that --covered reads")
     args = parser.parse_args()
 
     try:
@@ -130,6 +163,12 @@ def main():
         print(f"drc_windows: die split into {grid.columns} x {grid.rows} = {grid.columns * grid.rows} windows "
               f"of {grid.width:.4f} x {grid.height:.4f} um")
         union = collections.defaultdict(list)
+        digest = layout_digest(args.def_path)
+        if args.covered:
+            earlier = read_covered(args.covered, digest, grid.columns * grid.rows)
+            for window in earlier:
+                union[window].append(args.covered)
+            print(f"drc_windows: {args.covered}: {len(earlier)} windows of earlier runs")
         for run in args.runs:
             paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
                            key=lambda path: int(re.findall(r"(\d+)\.gds$", path)[0]))
@@ -167,6 +206,13 @@ def main():
     total = grid.columns * grid.rows
     missing = [window for window in range(total) if window not in union]
     print(f"drc_windows: union {len(union)} of {total} windows")
+    if args.write_covered:
+        with open(args.write_covered, "w") as out:
+            out.write("# Windows that drc runs covered, written by tests/drc/drc_windows.py\n")
+            out.write(f"# runs: {' '.join(os.path.basename(run.rstrip('/')) for run in args.runs)}"
+                      f"{' and ' + args.covered if args.covered else ''}\n")
+            out.write(f"layout {digest}\n")
+            out.write(f"covered {' '.join(str(window) for window in sorted(union))}\n")
     if missing:
         print(f"  not covered: {' '.join(str(window) for window in missing)}")
         print(f"DRC WINDOWS OPEN: {len(missing)} windows not covered")

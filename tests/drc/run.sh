@@ -61,9 +61,14 @@ echo "drc banks: pin sites with markers over ${#runs[@]} runs: $sites, of ${expe
 
 # List the windows that the runs covered
 echo "drc banks: windows of ${#runs[@]} runs"
-"$python" "$here/drc_windows.py" "${runs[@]}" --def "$layout" --rule M4.S.2 >"$work/windows.log" 2>&1
+window_options=()
+if [ -n "${COVERED:-}" ]; then
+  window_options+=(--covered "$COVERED")
+fi
+window_options+=(--write-covered "$work/covered.txt")
+"$python" "$here/drc_windows.py" "${runs[@]}" --def "$layout" --rule M4.S.2 "${window_options[@]}" >"$work/windows.log" 2>&1
 record windows $? "$work/windows.log"
-grep -v "^  not covered" "$work/windows.log" | grep "union\|windows (" || true
+grep -v "^  not covered" "$work/windows.log" | grep "union\|windows (\|earlier runs" || true
 
 # Bad copies must fail, each for its own reason
 echo "drc banks: checking that bad copies fail"
@@ -98,6 +103,12 @@ expect_fail no_report "missing" \
   "$python" "$here/bank_markers.py" "$work/bad/no_report" --def "$layout" "${lefs[@]}" --allow-flush-access
 expect_fail other_layout "is not the layout that the run judged" \
   "$python" "$here/bank_markers.py" "${runs[0]}" --def "$work/bad/foreign_wire.def" "${lefs[@]}" --allow-flush-access
+
+# A list of covered windows from another layout must be refused
+mkdir -p "$work/bad"
+printf 'layout 0000000000000000\ncovered 0 1 2\n' >"$work/bad/stale_covered.txt"
+expect_fail stale_covered "not of this one" \
+  "$python" "$here/drc_windows.py" "${runs[0]}" --def "$layout" --covered "$work/bad/stale_covered.txt"
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "drc banks: missed: ${missed[*]}"

@@ -42,4 +42,16 @@ module lane_env (
   end
 `endif
 
+`ifdef FUNCTIONAL_MODE
+  // Hold the scan enable low, as the functional mode requires
+  always_comb begin
+    assume (!scan_en);
+  end
+`endif
+
+  // Keep the flash protocol and the reset rules of the top
+  lane_flash_rules u_flash_rules (.*);
+
+  lane_reset_rules u_reset_rules (.*);
+
 endmodule

@@ -62,13 +62,14 @@ prove() {
 
   # Build the miter, clocks as free inputs, from a start of zeros
   cat > "$dir/miter.ys" <<SCRIPT
-read_slang $defines --top lane_gold --top lane_gate $lane_sources $dir/gold_lane.sv $dir/gate_lane.sv $extra $dir/gold_env.sv $dir/gate_env.sv
+read_verilog -sv -formal $defines tests/mutants/reset_rules.sv
+read_slang $defines --top lane_gold --top lane_gate $lane_sources tests/mutants/flash_rules.sv $dir/gold_lane.sv $dir/gate_lane.sv $extra $dir/gold_env.sv $dir/gate_env.sv
 proc
 chformal -lower
 chformal -assert -remove
 setundef -undriven -zero
 opt_clean
-miter -equiv -flatten -make_assert -ignore_gold_x lane_gold lane_gate lane_miter
+miter -equiv -flatten -make_assert lane_gold lane_gate lane_miter
 hierarchy -top lane_miter
 setundef -zero -init
 clk2fflogic
@@ -122,24 +123,46 @@ SCRIPT
   return 1
 }
 
+# Show that a caught mutant fails with a counterexample: name, mutated file, sed change, defines
+refute() {
+  if prove "$@" > "$out/$1.txt" 2>&1; then
+    cat "$out/$1.txt"
+    echo "mutants: $1 was proved equivalent, so the proof is blind"
+    return 1
+  fi
+  cat "$out/$1.txt"
+  if ! grep -q 'was asserted in frame' "$out/$1.txt"; then
+    echo "mutants: $1 failed without a counterexample"
+    return 1
+  fi
+  echo "mutants: $1 fails as expected"
+}
+
 status=0
 
-# Lane 96 and 104: flash gate held open
-prove lane96 rtl/stb_lane.sv \
-  's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable(1'"'"'b1)/' -DHELD_SETTINGS || status=1
-prove lane104 rtl/stb_lane.sv \
-  's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable((pb_valid \& pb_first) | 1'"'"'b1)/' -DHELD_SETTINGS || status=1
+# Lane reset rules, flash protocol and functional mode, from the specification
+rules="-DTX_RESET_LENGTH -DCORE_RESET_LENGTH -DRESET_OVERLAP=40 -DCLOCK_RATE=2 -DFLASH_PROTOCOL -DFUNCTIONAL_MODE"
 
-# Show that a caught mutant fails: lane 92, the FIFO writes when no word is valid
-if prove lane92 rtl/stb_lane_pattern_fifo.sv \
-  's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' \
-  -DHELD_SETTINGS > "$out/lane92.txt" 2>&1; then
-  cat "$out/lane92.txt"
-  echo "mutants: lane 92 was proved equivalent, so the proof is blind"
-  status=1
+if [ "${1:-}" = open ]; then
+  # Lane 90: sending not cleared by a tx_clk reset
+  prove lane90 rtl/stb_lane_pattern_fifo.sv \
+    's/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/' "$rules" || status=1
+
+  # Top 98, a head word that is not first-of-flash sent once four words are in
+  refute top98 rtl/stb_lane_pattern_fifo.sv \
+    's/^        send = sending;/        send = enough;/' "$rules" || status=1
 else
-  cat "$out/lane92.txt"
-  echo "mutants: lane 92 fails as expected"
+  # Lane 96 and 104: flash gate held open
+  prove lane96 rtl/stb_lane.sv \
+    's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable(1'"'"'b1)/' -DHELD_SETTINGS || status=1
+  prove lane104 rtl/stb_lane.sv \
+    's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable((pb_valid \& pb_first) | 1'"'"'b1)/' \
+    -DHELD_SETTINGS || status=1
+
+  # Lane 92, the FIFO writes when no word is valid
+  refute lane92 rtl/stb_lane_pattern_fifo.sv \
+    's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' \
+    -DHELD_SETTINGS || status=1
 fi
 
 if [ $status -eq 0 ]; then

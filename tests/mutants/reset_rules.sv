@@ -1,0 +1,105 @@
+// Lane reset rules
+
+// Read with the Verilog frontend and -formal: the rules look at every solver step
+// through $global_clock, which read_slang does not take.
+module lane_reset_rules (
+  input core_clk,
+  input core_rst_n,
+  input tx_clk,
+  input tx_rst_n
+);
+
+  // Keep the inputs of the previous step
+  reg core_clk_last = 1'b0;
+  reg tx_clk_last = 1'b0;
+  reg core_rst_last = 1'b0;
+  reg tx_rst_last = 1'b0;
+
+  always @($global_clock) begin
+    core_clk_last <= core_clk;
+    tx_clk_last <= tx_clk;
+    core_rst_last <= core_rst_n;
+    tx_rst_last <= tx_rst_n;
+  end
+
+  // A register samples the value of the step before its edge
+  wire core_edge = core_clk && !core_clk_last;
+  wire tx_edge = tx_clk && !tx_clk_last;
+
+`ifdef TX_RESET_LENGTH
+  // Count the tx_clk edges that sample the raw tx reset low
+  reg  [5:0] tx_held_q = 6'd0;
+  wire [5:0] tx_held = (tx_rst_last ? 6'd0 : tx_held_q) + {5'd0, tx_edge && !tx_rst_last};
+
+  always @($global_clock)
+    tx_held_q <= (tx_held > 6'd32) ? 6'd32 : tx_held;
+
+  // Release the tx reset only after 32 of them
+  always @* begin
+    if (!tx_rst_last && tx_rst_n)
+      assume (tx_held >= 6'd32);
+  end
+`endif
+
+`ifdef CORE_RESET_LENGTH
+  // Count the core_clk edges that sample the core reset low
+  reg  [5:0] core_held_q = 6'd0;
+  wire [5:0] core_held = (core_rst_last ? 6'd0 : core_held_q) + {5'd0, core_edge && !core_rst_last};
+
+  always @($global_clock)
+    core_held_q <= (core_held > 6'd32) ? 6'd32 : core_held;
+
+  // Release the core reset only after 32 of them
+  always @* begin
+    if (!core_rst_last && core_rst_n)
+      assume (core_held >= 6'd32);
+  end
+`endif
+
+`ifdef CLOCK_RATE
+  // Run both clocks at one rate while the tx reset is held: no more than
+  // CLOCK_RATE edges of one clock between two edges of the other
+  reg  [1:0] tx_lead_q = 2'd0;
+  reg  [1:0] core_lead_q = 2'd0;
+  wire [2:0] tx_lead = tx_rst_last ? 3'd0 : (core_edge ? 3'd0 : {1'b0, tx_lead_q}) + {2'd0, tx_edge};
+  wire [2:0] core_lead = tx_rst_last ? 3'd0 : (tx_edge ? 3'd0 : {1'b0, core_lead_q}) + {2'd0, core_edge};
+
+  always @($global_clock) begin
+    tx_lead_q <= tx_lead[1:0];
+    core_lead_q <= core_lead[1:0];
+  end
+
+  always @* begin
+    assume (tx_lead <= `CLOCK_RATE && core_lead <= `CLOCK_RATE);
+  end
+`endif
+
+`ifdef RESET_OVERLAP
+  // Delay the tx reset by the 3 core_clk edges from the core reset pin to the lane,
+  // so that both resets are compared as they are at the pins
+  reg [2:0] tx_pin_q = 3'b000;
+
+  always @($global_clock) begin
+    if (core_edge)
+      tx_pin_q <= {tx_pin_q[1:0], tx_rst_last};
+  end
+
+  // Count the core_clk edges of an overlap of the two resets at the pins
+  wire       both = !core_rst_n && !tx_pin_q[2];
+  reg        both_last = 1'b1;
+  reg  [7:0] both_q = 8'd0;
+  wire [7:0] both_edges = (both_last ? both_q : 8'd0) + {7'd0, core_edge && both_last};
+
+  always @($global_clock) begin
+    both_last <= both;
+    both_q <= (both_edges > `RESET_OVERLAP) ? `RESET_OVERLAP : both_edges;
+  end
+
+  // End an overlap only after that many of them
+  always @* begin
+    if (both_last && !both)
+      assume (both_edges >= `RESET_OVERLAP);
+  end
+`endif
+
+endmodule

@@ -41,12 +41,17 @@ Top, drc windows           sign-off   -         -         -         -          3
 Top, routed crossing       equiv      -         -         -         -          -      -           ``equivalence_crossings``
 Lane, release 1.0          sign-off   +24.5     0         +4.6      -          0      2,827       ``release_1_0``
 Top, release 1.0           sign-off   +16.7     0         +4.9      -          334    2,796       ``release_1_0``
+Lane, output bound -20 ps  trial      +23.8     0         +4.4      -          -      2,828       ``lane_output_hold``
+Lane, stitched by leaf     trial      +5.2      0         +5.5      -          -      2,751       ``restitch_trial``
+Top, stitched by leaf      trial      -2.5      -         +7.9      -          -      2,729       ``restitch_trial``
+Top, drc windows, rebuilt  sign-off   -         -         -         -          398    -           ``stb_top_drc_banks``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
 standard-cell areas. The lane row lists routing cells over capacity from a
 trial global route in place of an overflow figure. Hold after the clock tree
 is the worst over the corners loaded; the sign-off rows give the fast
-corner. The top's DRC markers (350 on an earlier layout, 190 to 342 a draw
-on the final one) are M4 spacing at the banks' own pin edges.
+corner. The top's DRC markers (350 on an earlier layout, 190 to 398 a draw
+on the final one, the most in the row) are M4 spacing at the banks' own pin edges.
+The trial rows are builds that the release does not use.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -175,7 +175,7 @@ which the sign-off does not judge (most of them ``AUX.2`` rules of the vias
 V2 to V7), and they are not placed here.
 
 After all 22 runs, 80 windows were never run: 27 over the bank strip and 53
-over the lanes.
+over the lanes. The rebuild's seeds covered them (section Rebuilt layout).
 
 ======  =========  =====================================================
 Row     Unchecked  Columns
@@ -199,6 +199,111 @@ probed then and 84 in one or two. The last
 runs of the best remaining seeds added only 5 windows each, because most of
 their 90 windows fall on the heavily drawn bank edges, so the rest would
 take many more runs and probes.
+
+Rebuilt layout
+--------------
+
+A new checkout of commit ``23531b7`` rebuilt the same layouts with ``make
+signoff`` (top ``final.def`` sha256 ``36dc98c52622``, lane
+``d530c8d9d099``). Its whole run of the top, with sign-off command 1.6d, found
+the same 334 markers in the same 90 windows as the release run, and nothing
+else. The folders of the 22 earlier runs were not kept, so their union of 370
+windows is carried in ``runs/stb_top_drc_windows_release.txt``, which
+``drc_windows.py`` reads with ``--covered``. It refuses the list for any
+layout whose digest differs, and was seen to refuse a stale list.
+
+The remaining 80 windows were covered by 28 more seeds, run from 22:08 to
+01:45 UTC, each alone at six or eight threads. The seeds were chosen from 404
+probes (every seed from 2 to 425 that no earlier run had used), up to seven
+side by side at one thread each. Each time a full run ended, the probed seed
+with the most windows still unchecked was run in full::
+
+    signoff run signoff/stb_top.toml --only drc --seed N --out build/h_drc/seedN -j 8
+
+========  ========  ===========  ===========  ============  =======  =======
+Run       Windows   New          Union        Union over    M4.S.2   Minutes
+          over      windows                   lanes         markers
+          lanes
+========  ========  ===========  ===========  ============  =======  =======
+earlier   -         -            370          172           -        -
+whole     12        0            370          172           334      12.6
+seed 10   12        7            377          174           196      9.1
+seed 19   12        4            381          177           382      9.1
+seed 15   14        4            385          181           254      9.7
+seed 59   15        4            389          185           290      9.7
+seed 8    12        4            393          187           300      9.2
+seed 82   7         4            397          191           322      7.3
+seed 97   10        4            401          194           260      6.3
+seed 96   13        4            405          196           244      6.4
+seed 112  12        4            409          199           310      6.0
+seed 137  14        3            412          200           276      6.5
+seed 146  11        4            416          202           270      7.1
+seed 159  12        4            420          204           334      6.2
+seed 176  10        3            423          205           398      6.3
+seed 161  12        3            426          208           304      6.6
+seed 188  13        3            429          210           280      6.5
+seed 201  11        2            431          210           308      7.1
+seed 221  10        2            433          211           312      7.3
+seed 228  12        2            435          213           314      6.5
+seed 255  10        2            437          214           226      6.8
+seed 266  14        2            439          215           316      6.6
+seed 283  13        2            441          217           314      6.8
+seed 252  16        2            443          219           320      7.3
+seed 251  11        2            445          221           232      6.5
+seed 331  13        1            446          222           264      6.4
+seed 344  11        1            447          223           340      6.8
+seed 374  14        1            448          223           280      7.2
+seed 384  8         1            449          224           370      6.6
+seed 407  9         1            450          225           332      6.1
+========  ========  ===========  ===========  ============  =======  =======
+
+The last windows were drawn seldom: windows 229 and 376, the last two, were
+in 8 and 5 of the 404 probes. The minutes are those of the drc item alone,
+with probes running beside it.
+
+``run.sh`` over the whole run and the 28 seeds, with the earlier union
+(``COVERED=runs/stb_top_drc_windows_release.txt WORK=build/h_drc/check4``),
+printed::
+
+    drc banks: layout build/stb_top/final.def, 36dc98c526223518
+    drc banks: seed407 strict FAILED: BANK MARKERS FAIL: 332 markers touch the pins' own access wires
+    drc banks: seed407 passed: BANK MARKERS PASS: 332 markers, each between two shapes of one bank's abstract, 332 of them on the pins' own access wires
+    drc banks: pin sites with markers over 29 runs: 280, of 280 sites in the abstracts
+    ...
+    drc banks: windows passed: DRC WINDOWS PASS: every window covered at least once
+    drc_windows: runs/stb_top_drc_windows_release.txt: 370 windows of earlier runs
+    drc_windows: union 450 of 450 windows
+    drc banks: the stale_covered copy fails as it must: drc_windows: build/h_drc/check4/bad/stale_covered.txt lists windows of layout 0000000000000000, not of this one (36dc98c526223518)
+    36 passed, 29 failed
+
+The other 28 runs print the same pair of lines with their own marker counts
+(table above), and the other bad copies fail as before. The 29 strict verdicts
+are the listed misses of ``run.sh``, which ends with failures for that reason.
+The union that it wrote (``build/h_drc/check4/covered.txt``) is copied to
+``runs/stb_top_drc_windows.txt``.
+
+Every judged marker of the 29 runs is ``M4.S.2`` between a supply bar and a
+signal pin of one bank's abstract, with only that pin's own access wire on
+it, and no run judged any other rule. Each run passed with
+``--allow-flush-access`` and failed strictly, as before.
+
+Lane windows
+------------
+
+The lane's die has 55 windows, and each lane run draws 36. The lane's whole
+run and seeds 1 to 7 (``signoff run signoff/stb_lane.toml --only drc --seed N``,
+each passing with no judged marker) cover 54 of the 55 windows, as
+``drc_windows.py`` counts them on the lane's ``final.def`` (written to
+``runs/stb_lane_drc_windows.txt``)::
+
+    drc_windows: union 54 of 55 windows
+      not covered: 32
+    DRC WINDOWS OPEN: 1 windows not covered
+
+Window 32 (column 10, row 2, at the east
+edge) was in none of the eight draws, nor in the draws of seeds 8 to 12, which
+were stopped once their windows were written. It is not checked in the lane
+alone. The top's runs check the lane's abstract only, not its metal.
 
 Negative tests
 --------------
@@ -228,9 +333,10 @@ the pin and comes no nearer to the bar than the pin itself. Both verdicts are
 printed in every run of ``run.sh``, which therefore ends with failures listed
 as misses.
 
-The 450 windows were not all covered. 22 runs on the closing build left 80
-windows unchecked, 53 of them over the lanes, because the draw reaches them
-seldom (see Windows). Those runs together marked all 280 abstract sites. The
+Every one of the 450 windows was checked at least once, over 51 runs of the
+same layout (a whole run and 21 seeds earlier, a whole run and 28 seeds on
+the rebuild). The earlier runs' windows are taken from their record, since their
+folders were not kept. The runs together marked all 280 abstract sites. The
 lanes are read from their LEF, not their GDS, so the script does not see
 lane metal that the abstract omits. Rules other than M4.S.2 were not judged
 by the check and are not looked at here.

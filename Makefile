@@ -155,5 +155,6 @@ signoff:
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	tests/resets/run.sh || failed="$$failed resets"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) check-floorplan-final || failed="$$failed floorplan_final"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

@@ -29,7 +29,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_OUT) NUM_CORES=$
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) LANE_CLOCK_REPORT=$(TOP_LANE_CLOCKS)
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top eco-top gds-top sram-access image-top \
-  image-top-routed check-floorplan check-stage-faults
+  image-top-routed check-floorplan check-floorplan-final check-stage-faults
 
 floorplan-top: $(TOP_OUT)/floorplan.odb
 place-top: $(TOP_OUT)/place.odb
@@ -174,6 +174,31 @@ check-floorplan: $(TOP_OUT)/place.odb
 	  echo "check_floorplan: a start utilization missing its pending row was not caught"; turned=1; \
 	fi; \
 	$(FLOORPLAN_CHECK) --level lane --def $(LANE_PLACED_DEF) --start-def $(LANE_START_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	  --flow flow/stb_lane --pin-order doc/pin_order.rst || lane=$$?; \
+	test $$top -eq 0 -a $$turned -eq 0 -a $$lane -eq 0
+
+# Hold the final layouts of both levels to the same rules. The scan rules
+# matter most here, since the flow rewires the chains after placement. A copy
+# of the top's final layout with one bank turned must fail.
+check-floorplan-final: $(TOP_OUT)/final.def $(BUILD)/stb_lane/final.def
+	@top=0; turned=0; lane=0; \
+	rm -f $(LANE_START_DEF); \
+	if [ -f $(LANE_START_ODB) ]; then \
+	  LANE_START_ODB=$(LANE_START_ODB) LANE_START_DEF=$(LANE_START_DEF) $(PNR) -exit $(TOP_FLOW)/lane_def.tcl \
+	    > $(TOP_OUT)/logs/lane_def.log 2>&1 || echo "check_floorplan: the lane floorplan could not be read"; \
+	fi; \
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_OUT)/final.def --start-def $(TOP_OUT)/floorplan.def \
+	  $(TOP_CHECK_LEFS) --flow $(TOP_FLOW) --pin-order doc/pin_order.rst || top=$$?; \
+	sed -E '0,/(fakeram_256x64 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N/s//\1 W/' $(TOP_OUT)/final.def > $(TOP_OUT)/final_turned.def; \
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_OUT)/final_turned.def --start-def $(TOP_OUT)/floorplan.def \
+	  $(TOP_CHECK_LEFS) --flow $(TOP_FLOW) --pin-order doc/pin_order.rst > $(TOP_OUT)/final_turned.check || true; \
+	if grep -q "^FAIL bank orientation" $(TOP_OUT)/final_turned.check; then \
+	  grep "^FAIL bank orientation" $(TOP_OUT)/final_turned.check; \
+	  echo "check_floorplan: a bank turned R90 in the final layout fails the orientation check, as it must"; \
+	else \
+	  echo "check_floorplan: a bank turned R90 in the final layout was not caught"; turned=1; \
+	fi; \
+	$(FLOORPLAN_CHECK) --level lane --def $(BUILD)/stb_lane/final.def --start-def $(LANE_START_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	  --flow flow/stb_lane --pin-order doc/pin_order.rst || lane=$$?; \
 	test $$top -eq 0 -a $$turned -eq 0 -a $$lane -eq 0
 

@@ -155,7 +155,10 @@ def read_def(path):
             if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words) and words[index + 1] in LAYERS:
                 design["supply_layers"].add(words[index + 1])
     for words in found["NETS"]:
-        terminals = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[2:]))
+        # The terminals come before the first property; the routed wiring of a
+        # final layout follows it, with points that look like terminals
+        end = words.index("+") if "+" in words else len(words)
+        terminals = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[2:end]))
         design["nets"][words[1]] = terminals
     return design
 

@@ -270,15 +270,18 @@ are listed as weaknesses in the README.
        driving cell of the lane's constraints (about 20 ps), so the lane
        registers land about 60 ps after the top's mean instead of 10.
      - major
-     - Open. The window holds on the natural trunk delay (85.1 ps against
-       100 on the closing build, which a clean checkout rebuilds to the same
-       DEF). The fix is a lane pin driver nearer the spine, a target from
-       the top's mean and from a lane report without the driving cell, and a
-       failure when a pin misses its target. It changes the clock structure,
-       so it waits for a review of its own. The specification now says that
-       no lane pin is padded.
+     - Fixed by removing the step. The specification says that no lane pin
+       is padded, and the top's clock tree stage no longer pads them or reads
+       the lane's clock report; it prints each lane pin's arrival. The step
+       never acted, so the top's clock tree database and final layout are
+       byte for byte the same without it. The window holds on the trunk's own
+       delay (85.1 ps against 100). A lane pin driver nearer the spine, which
+       would narrow the window, was not built, since it changes the clock
+       structure.
      - Clock targets script on the closing build (run
-       ``stb_top_clock_trunk``).
+       ``stb_top_clock_trunk``); the top rebuilt from its clock tree stage
+       without the step, ``final.def`` ``36dc98c52622`` as before (run
+       ``dr21_removal``).
    * - DR-22
      - The specification's window figures do not match the build: the lane
        tree reaches 253.7 ps after its pin (stated 210 to 250), the lane skew

@@ -445,10 +445,8 @@ target. The lane's own run reads about 20 ps more, since it counts the
 driving cell of its constraints, which the top's pin driver replaces. The
 lane's ``tx_clk`` tree is held to at most 150 ps from its pin.
 
-Each lane pin's driver can be padded when the pin comes earlier than a target
-taken from the lane's own clock report. The pins arrive later than that
-target, so no pin is padded, and the lane registers land about 55 ps after the
-mean of the top's sinks. The window then rests on the trunk's own delay to
+No lane pin's driver is padded. The lane registers land about 55 ps after
+the mean of the top's sinks, and the window rests on the trunk's own delay to
 the pins (review finding DR-21).
 
 ``rast_clk`` enters beside ``core_clk`` and has a trunk of the same kind

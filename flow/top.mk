@@ -17,7 +17,6 @@ LANE_FOOTPRINT := $(TOP_OUT)/footprint/stb_lane.lef
 TOP_LANE_LEF := $(or $(wildcard $(LANE_VIEWS)/stb_lane.lef),$(LANE_FOOTPRINT))
 TOP_LANE_LIB := $(firstword $(wildcard $(LANE_VIEWS)/stb_lane_SS.lib $(LANE_VIEWS)/stb_lane_ss.lib))
 TOP_LANE_GDS := $(BUILD)/stb_lane/final.gds
-TOP_LANE_CLOCKS := $(BUILD)/stb_lane/reports/final_clocks.rpt
 TOP_LANE_LIB_FF := $(LANE_VIEWS)/stb_lane_FF.lib
 PIN_ORDER := $(wildcard doc/pin_order.rst)
 LANE_PLACED_DEF ?= $(BUILD)/stb_lane/place.def
@@ -26,7 +25,7 @@ TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/checks.tcl flow/lib/timing.tcl flow
 
 TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_OUT) NUM_CORES=$(or $(2),$(TOP_THREADS)) \
   SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_LAYOUT_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
-  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) LANE_CLOCK_REPORT=$(TOP_LANE_CLOCKS)
+  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB)
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top eco-top gds-top sram-access image-top \
   image-top-routed check-floorplan check-floorplan-final check-stage-faults
@@ -64,7 +63,7 @@ $(TOP_OUT)/place.sha: digests $(TOP_OUT)/floorplan.odb
 
 $(TOP_OUT)/cts.sha: digests $(TOP_OUT)/place.odb
 	@$(DIGEST) $@ $(TOP_OUT)/place.odb $(TOP_LAYOUT_SDC) $(TOP_SHIFT_SDC) constraints/stb_top.crossings.sdc \
-	  $(TOP_LANE_LIB) $(TOP_LANE_LIB_FF) $(TOP_LANE_CLOCKS) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl
+	  $(TOP_LANE_LIB) $(TOP_LANE_LIB_FF) $(TOP_COMMON) $(TOP_FLOW)/clocks.tcl $(TOP_FLOW)/cts.tcl
 
 $(TOP_OUT)/grt.sha: digests $(TOP_OUT)/cts.odb
 	@$(DIGEST) $@ $(TOP_OUT)/cts.odb $(TOP_LAYOUT_SDC) constraints/stb_top.crossings.sdc \

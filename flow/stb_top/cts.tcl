@@ -466,23 +466,12 @@ foreach {clock name head pins} $branches {
   }
 }
 
-# Delay each lane pin so that the lane's registers, which the lane's own tree
-# reaches some 220 ps after the pin, land 10 ps after the top's core_clk
-# sinks. Both then fit in the 100 ps window across the hierarchy.
-set channel [open $::env(LANE_CLOCK_REPORT)]
-set lane_report [read $channel]
-close $channel
-if {![regexp {core_clk at SS, \d+ sinks, insertion \S+ to \S+ ps, mean (\S+) ps} $lane_report match lane_latency]} {
-  error "clocks: no core_clk latency in $::env(LANE_CLOCK_REPORT)"
-}
-puts "clocks: lane registers [format %.1f $lane_latency] ps after the lane pin"
-set lane_target [expr {[dict get $targets core_clk] + 10.0 - $lane_latency}]
+# Report the lane pins. No lane pin is padded (specification, section Clock
+# trees and latency budget): each takes the trunk's own delay, and the clock
+# targets check measures the window across the hierarchy on the final layout.
 foreach lane $lanes {
-  regexp {([0-9]+)$} [$lane getName] match index
   set pin [get_pins [$lane getName]/core_clk]
-  set driver [$block findInst core_clk_lane${index}_buf]
-  pad_branch core_clk_lane${index}_pin [$driver findITerm A] [list $pin] $lane_target
-  puts [format "clocks: %s/core_clk at %.1f ps, target %.1f ps" [$lane getName] [pin_arrival $pin] $lane_target]
+  puts [format "clocks: %s/core_clk at %.1f ps, not padded" [$lane getName] [pin_arrival $pin]]
 }
 
 # Legalize the tree cells

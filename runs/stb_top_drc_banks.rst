@@ -207,7 +207,12 @@ A new checkout of commit ``23531b7`` rebuilt the same layouts with ``make
 signoff`` (top ``final.def`` sha256 ``36dc98c52622``, lane
 ``d530c8d9d099``). Its whole run of the top, with sign-off command 1.6d, found
 the same 334 markers in the same 90 windows as the release run, and nothing
-else. The folders of the 22 earlier runs were not kept, so their union of 370
+else. The row was tried once more on 2026-12-24 (run ``retry_s13``, command
+1.6d, the whole draw at four threads), with the same result::
+
+    fail rule/M4.S.2: 334 of 'Min. horizontal spacing between M4 : 40nm' at (185.86, 41.68) in stb_top, ...
+
+The folders of the 22 earlier runs were not kept, so their union of 370
 windows is carried in ``runs/stb_top_drc_windows_release.txt``, which
 ``drc_windows.py`` reads with ``--covered``. It refuses the list for any
 layout whose digest differs, and was seen to refuse a stale list.
@@ -293,17 +298,24 @@ Lane windows
 The lane's die has 55 windows, and each lane run draws 36. The lane's whole
 run and seeds 1 to 7 (``signoff run signoff/stb_lane.toml --only drc --seed N``,
 each passing with no judged marker) cover 54 of the 55 windows, as
-``drc_windows.py`` counts them on the lane's ``final.def`` (written to
+``drc_windows.py`` counts them on the lane's ``final.def``. Window 32 (column
+10, row 2, at the east edge) was in none of those eight draws, nor in the
+draws of seeds 8 to 13, which were stopped once their windows were written.
+Seed 14 draws it. Its whole run passed (``PASS drc 3 of 3 items passed,
+365 s``), and with the earlier runs' windows the count is complete (written to
 ``runs/stb_lane_drc_windows.txt``)::
 
-    drc_windows: union 54 of 55 windows
-      not covered: 32
-    DRC WINDOWS OPEN: 1 windows not covered
+    drc_windows: build/h_drc/lane_seed14: 36 windows (weakest vote 100%), 11801 markers
+    drc_windows: union 55 of 55 windows
+    DRC WINDOWS PASS: every window covered at least once
 
-Window 32 (column 10, row 2, at the east
-edge) was in none of the eight draws, nor in the draws of seeds 8 to 12, which
-were stopped once their windows were written. It is not checked in the lane
-alone. The top's runs check the lane's abstract only, not its metal.
+The 11,801 markers are the kit's stock rules, which the command counts apart
+and does not judge. The first count of seed 14 stopped on one of them, a
+``LIG.S.4-5`` marker at (18.89, 3.11) um, 18 nm inside window 1 from the edge
+of window 2, which the run covered. A window layout holds the shapes that
+cross its edge up to 0.65 um beyond it, so ``drc_windows.py`` now gives a
+marker within that margin to the covered window, and still fails on a marker
+far from every covered window (bad copy ``stray_marker`` below).
 
 Negative tests
 --------------
@@ -317,6 +329,7 @@ Negative tests
     the garbled copy fails as it must: ... violations.txt:35677: cannot read 'M4.S.2 185.832 41.664 185.832'
     the no_report copy fails as it must: bank_markers: missing .../no_report/report.json
     the other_layout copy fails as it must: ... is not the layout that the run judged
+    the stray_marker copy fails as it must: drc_windows: .../stray_marker: a M4.S.2 marker at 4.9778, 4.551 lies in 0 (column 0, row 0), which no window layout of the run covers
 
 The foreign wire is a new M4 net one track beside the ``we_in`` pin of
 ``u_plane_buffer.g_lane[1].g_bank[1]``. The moved marker sits on the far end

@@ -2,6 +2,7 @@
 # Bad copies of a drc run and its layout
 
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -11,6 +12,7 @@ import sys
 import klayout.db as db
 
 import bank_markers
+import drc_windows
 
 
 def read_markers(path, rule):
@@ -77,6 +79,26 @@ def moved_marker(run, out_run, rule, marker, dx, dy):
     print(f"bad_inputs: {out_run}: the {rule} marker at ({marker[0]}, {marker[1]}) moved by ({dx:.3f}, {dy:.3f}) um")
 
 
+# Copy a run with one marker moved to the middle of a window that the run
+# did not cover, far from every window that it did
+def stray_marker(run, out_run, rule, marker, def_path):
+    grid = drc_windows.Grid(drc_windows.read_die(def_path))
+    paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    covered = {drc_windows.place(path, grid)[0] for path in paths}
+    free = [window for window in range(grid.columns * grid.rows) if window not in covered]
+    if not free:
+        raise SystemExit("bad_inputs: the run covers every window")
+    left, bottom, right, top = grid.box(free[0])
+    x, y = (left + right) / 2, (bottom + top) / 2
+    os.makedirs(os.path.join(out_run, "drc"), exist_ok=True)
+    for path in paths:
+        target = os.path.join(out_run, "drc", os.path.basename(path))
+        if not os.path.lexists(target):
+            os.symlink(os.path.abspath(path), target)
+    moved_marker(run, out_run, rule, marker, x - (marker[0] + marker[2]) / 2, y - (marker[1] + marker[3]) / 2)
+    print(f"bad_inputs: {out_run}: the marker now lies in {grid.name(free[0])}, which the run did not cover")
+
+
 # Copy a run with one marker line cut short
 def garbled(run, out_run):
     os.makedirs(os.path.join(out_run, "drc"), exist_ok=True)
@@ -123,6 +145,7 @@ def main():
     far = box.right if abs(box.left - first[0]) < abs(box.right - first[0]) else box.left
     print(f"bad_inputs: {wires[0][2]} runs from {box.left:.3f} to {box.right:.3f} um")
     moved_marker(args.run, os.path.join(args.out, "moved_marker"), args.rule, first, far - first[0], 0.0)
+    stray_marker(args.run, os.path.join(args.out, "stray_marker"), args.rule, first, args.def_path)
     garbled(args.run, os.path.join(args.out, "garbled"))
     os.makedirs(os.path.join(args.out, "no_report", "drc"), exist_ok=True)
     shutil.copy(os.path.join(args.run, "drc", "violations.txt"), os.path.join(args.out, "no_report", "drc"))

@@ -101,6 +101,11 @@ def place(path, grid):
 
 
 # Read the judged markers of a run, if it wrote them
+def within(box, x, y, margin):
+    left, bottom, right, top = box
+    return left - margin <= x <= right + margin and bottom - margin <= y <= top + margin
+
+
 def read_markers(run):
     path = os.path.join(run, "drc", "violations.txt")
     markers = []
@@ -188,10 +193,16 @@ def main():
             for rule, box in markers:
                 if args.rule and rule not in args.rule:
                     continue
-                window = grid.window((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                window = grid.window(x, y)
                 if window not in covered:
-                    raise InputError(f"{run}: a {rule} marker at {box[0]}, {box[1]} lies in {grid.name(window)}, "
-                                     f"which no window layout of the run covers")
+                    # A window layout holds the shapes that cross its edge, up
+                    # to the margin, so the deck can mark just outside it
+                    near = [other for other in sorted(covered) if within(grid.box(other), x, y, MARGIN_UM)]
+                    if not near:
+                        raise InputError(f"{run}: a {rule} marker at {box[0]}, {box[1]} lies in {grid.name(window)}, "
+                                         f"which no window layout of the run covers")
+                    window = near[0]
                 counts[window] += 1
             print(f"drc_windows: {run}: {len(covered)} windows (weakest vote {weakest:.0%}), "
                   f"{sum(counts.values())} markers{' of ' + ', '.join(args.rule) if args.rule else ''}")

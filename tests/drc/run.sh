@@ -104,6 +104,9 @@ expect_fail no_report "missing" \
 expect_fail other_layout "is not the layout that the run judged" \
   "$python" "$here/bank_markers.py" "${runs[0]}" --def "$work/bad/foreign_wire.def" "${lefs[@]}" --allow-flush-access
 
+expect_fail stray_marker "which no window layout of the run covers" \
+  "$python" "$here/drc_windows.py" "$work/bad/stray_marker" --def "$layout" --rule M4.S.2
+
 # A list of covered windows from another layout must be refused
 mkdir -p "$work/bad"
 printf 'layout 0000000000000000\ncovered 0 1 2\n' >"$work/bad/stale_covered.txt"

@@ -143,12 +143,13 @@ sink can switch up to 70 ps before the lane mean, which the lane's outputs
 lose. The wire from lanes 0 and 3 to the column check takes about 150 ps,
 the four-operand sum about 390 ps and the setup about 35 ps. The output delay
 is therefore 70 + 575 = 645 ps, kept at 650 ps, and the lane keeps 320 ps
-from its register clock to the pin. The minimum output delay is 0, because
-at SS the latest top sink switches about 10 ps before the lane's earliest
-register. With the hold derates the latest top sink can come some 20 ps
-after it, so hold on these outputs rests on the top's own repair, which times
-them against the lane's fast view, and on the flat timing check (review
-finding DR-24).
+from its register clock to the pin. The minimum output delay is 0, counted
+from the lane's mean register arrival, as every budget of the lane is. The
+specification's window (top sinks 290 to 340 ps, lane flops 330 to 390 ps)
+lets the latest top sink switch up to 10 ps after the lane's earliest
+register, and some 40 ps after it with the hold derates, so hold on these
+outputs rests on the top's own repair, which times them against the lane's
+fast view, and on the flat timing check (review findings DR-24 and DR-32).
 
 **Pattern outputs** (``pat_data``, ``pat_valid``, ``pat_first``,
 ``scan_out[2]``). The top's pins have 450 ps and -50 ps against ``tx_clkL``.

@@ -317,3 +317,126 @@ are listed as weaknesses in the README.
        next layout build, because a new lane layout moves the top's too.
      - Flat timing at FF, the top's sign-off run, the lane output report and
        the trial lane (run ``lane_output_hold``).
+
+Stitch change
+-------------
+
+The stitch by clock leaf, the lane's -20 ps output hold bound, a 200 ps bound
+on the lane's tx reset path and the removal of the lane pin padding were
+built together as a trial (run ``restitch_bound200``) and reviewed against
+the requirements and the documents, with failing cases worked on that build,
+its sign-off run and copies of its databases (run ``restitch_review``). The
+build failed its own sign-off. A second trial (run ``restitch_trial2``) took
+up the fixes; both are recorded in *Scan chains stitched again by clock leaf
+(trial)*, section Second trial. Only the padding removal was taken into the
+flow (DR-21). Rows that hold for the release too say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The stitch ordered the leaf groups by their mean position and started
+       lane chain 0 with ``g_entry[4].word[10]``, on the lane's latest leaf,
+       27 um from ``scan_in[0]``. Hold repair put 13 buffers on that input,
+       and flat timing failed the functional mode at SS by 24.3 ps in all
+       four lanes, while the top's own check read +8.4 ps.
+     - major
+     - In the trial: the group of the old first flop opens the chain and the
+       group of the old last flop closes it. The head is then the release's
+       ``u_input.index_q[0]``. Not in the flow.
+     - Flat timing of ``restitch_bound200`` (the failure) and of
+       ``restitch_trial2``: the head is back, but the path still fails by
+       5.7 ps (DR-28).
+   * - DR-26
+     - A 200 ps bound on the lane's ``tx_rst_n`` path moved 17,466 of the
+       lane's 17,472 placed instances. It put each reset synchronizer's first
+       stage beside the port buffer, about 80 um from its second stage (75 and
+       125 ps less resolution time), raised the lane's ``core_clk`` skew from
+       41.7 to 62.8 ps, and the lane failed sign-off on clock slew at TT
+       (64.5 ps against 60) and static drop (0.548% against 0.5%). The top's
+       sinks on that lane reached 358.7 ps against 350.
+     - major
+     - Not taken. The lane keeps its 650 ps bound. In the trial the port
+       buffer is a ``BUFx6f`` instead, which leaves the placement as it was
+       and cuts the view's setup arc to 55.3 ps.
+     - Lane sign-off of ``restitch_bound200`` (the failures) and of
+       ``restitch_trial2``: every check but ``record`` passed, placement
+       identical to the release's.
+   * - DR-27
+     - The top's 150 ps bound to a lane's ``tx_rst_n`` pin ends on the setup
+       arc of the lane's view, which is the lane's path to stage one less the
+       lane's clock latency there. So the top's check covers part of the
+       lane's path, which *Timing constraints* gives the lane's 650 ps. Holds
+       for the release: arc 110.9 ps, top slack +16.7 ps. A lane whose reset
+       net took M3 gave 128.1 ps, and the top missed by 2.5 ps.
+     - minor
+     - Open. The release meets the check, and flat timing holds the 800 ps
+       from the port with about 700 ps to spare. The budget text and the
+       lane's port buffer go into the next layout build, with the trial's
+       ``BUFx6f``.
+     - Top sign-off ``slack`` (release), first trial (*Scan chains stitched
+       again by clock leaf (trial)*, section Failures), ``restitch_trial2``.
+   * - DR-28
+     - The lane budgets ``scan_in[1:0]`` in the functional mode at 450 ps
+       from its mean register arrival, but the top drives them with its own
+       500 ps budget from a later reference. Flat timing of the release keeps
+       28.5 ps on ``scan_in[10]`` to ``u_lane2/u_input.index_q[0]`` with 10
+       hold buffers in the lane; the trial lane put 12 there, and the path
+       failed by 5.7 ps. The lane alone kept 48.6 ps of hold on it at FF.
+     - minor
+     - Open. The release passes. A next build needs a lane budget for the
+       scan inputs that follows the top's, or an ECO that trims their hold
+       buffers to the specification's 10 ps.
+     - Flat timing of the release and of ``restitch_trial2``.
+   * - DR-29
+     - The stitch moves any functional load on a chain's output port net to
+       the new chain end without a word: a load moved there on a copy of the
+       lane's database ended on ``g_entry[2].word[17]``, and the chain check
+       still passed. No port net of the trial's builds carries such a load.
+     - minor
+     - Open in the trial's code: move the other loads onto the old last
+       flop's net, or stop with an error. Not in the flow.
+     - Run ``restitch_review`` (a copy of the lane's placed database).
+   * - DR-30
+     - No project check read the chains that ship: the floorplan check ran on
+       the placed layouts, and its DEF reader took the routed wiring's points
+       for net terminals and stopped on a final layout. Holds for the release.
+     - minor
+     - Fixed. The reader stops at each net's first property, and ``make
+       check-floorplan-final`` runs the same rules on both final layouts as
+       part of ``make signoff``; a copy with a bank turned fails.
+     - ``make check-floorplan-final`` on the release layouts: 0 failed, the
+       top's utilization open as listed.
+   * - DR-31
+     - The top's clock tree stage pads every branch to the latest one and
+       stops at no target. In the first trial the target was 331.3 ps and
+       the top's sinks reached 358.7 ps against 350 (run
+       ``restitch_bound200``). Only the clock targets script at sign-off saw
+       it. Holds for the release flow.
+     - minor
+     - Open. The release target is 306.6 ps and its sinks reach 327.2 ps.
+     - Clock targets script in every ``make signoff``.
+   * - DR-32
+     - *Timing constraints*, lane outputs, said that the latest top sink
+       switches about 10 ps before the lane's earliest register at SS; the
+       specification's window (top 290 to 340 ps, lane 330 to 390 ps) lets it
+       come 10 ps after, and the output delay is counted from the lane's mean
+       register arrival, not its earliest. Holds for the release.
+     - minor
+     - The text now says so. DR-24 stays open for the -20 ps bound, which
+       the trial lane met with 41.7 ps at FF.
+     - Lane output report of ``restitch_trial2``; *Lane output hold*.
+   * - DR-33
+     - Notes on the trial's code: the stitch destroys a port buffer marked
+       don't-touch when it runs on a repaired database; the ECO does not
+       check after its repair that the 15 ps margin was reached; the chain
+       wiring grew from 5,094 to 13,781 um in lane chains 0 and 1.
+     - note
+     - Open in the trial's code.
+     - Run ``restitch_review``.

@@ -45,6 +45,13 @@ Lane, output bound -20 ps  trial      +23.8     0         +4.4      -          -
 Lane, stitched by leaf     trial      +5.2      0         +5.5      -          -      2,751       ``restitch_trial``
 Top, stitched by leaf      trial      -2.5      -         +7.9      -          -      2,729       ``restitch_trial``
 Top, drc windows, rebuilt  sign-off   -         -         -         -          398    -           ``stb_top_drc_banks``
+Lane, tx reset at 200 ps   trial      +41.0     0         +7.7      -          0      2,764       ``restitch_trial``
+Top on that lane           trial      +8.4      0         +6.6      -          322    2,719       ``restitch_trial``
+Lane, ends kept, BUFx6f    trial      +6.0      0         +6.9      -          0      2,757       ``restitch_trial``
+Top on that lane           trial      +8.0      0         +4.9      -          -      2,736       ``restitch_trial``
+Top, no lane pin padding   CTS        -         -         -         -          -      -           ``dr21_removal``
+Lane, drc seed 14          sign-off   -         -         -         -          0      -           ``stb_top_drc_banks``
+Top, drc row again         sign-off   -         -         -         -          334    -           ``stb_top_drc_banks``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are

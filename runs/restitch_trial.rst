@@ -198,3 +198,90 @@ targets). The floorplan check passes on the trial, with 0 failed and the
 top's utilization open as in the release. It reads the placed DEF, though,
 where the chains are still stitched by location, and on a final DEF its scan
 rules stop with an error, on the release layouts as well.
+
+Second trial
+------------
+
+Run ``restitch_trial2`` built the stitch again on commit ``f539760`` with
+``runs/restitch_trial2.patch``, which holds four changes (written by ``git
+diff`` from the trial's working tree, and its only generator):
+
+- The stitch of the first trial, in the same place of both flows.
+- The chain's ends kept: the leaf group of the old first flop opens the chain
+  and the group of the old last flop closes it. When both flops share a leaf,
+  the first half of that group opens the chain and the second half closes it.
+- The lane's ``tx_rst_n`` port buffer is a ``BUFx6f`` in place of a ``BUFx2``,
+  because it drives both reset synchronizers some 80 um away and the lane's
+  view carries that path into the top's 150 ps check.
+- The lane's core outputs with a minimum output delay of -20 ps (DR-24).
+
+Every stage was built at the flow's pinned threads. The lane's placement is
+the release's (``place.def`` ``0c5ebeec8b0a``). The final layouts are lane
+``422286264418`` and top ``73d4c486b3b4``.
+
+==================================  ==================  ==================
+Figure                              Release             Second trial
+==================================  ==================  ==================
+Lane hold buffers                   2,543, 7.19%        1,500, 4.62%
+Lane scan-in hop buffers            1,282               115
+Top hold buffers                    2,135, 5.93%        1,157, 3.52%
+Top scan-in hop buffers             911                 52
+Lane sign-off setup, hold           +24.5, +4.6 ps      +6.0, +6.9 ps
+Top sign-off setup, hold            +16.7, +4.9 ps      +8.0, +4.9 ps
+Top sinks, ``core_clk``             327.2 ps            327.4 ps
+Window across the hierarchy         85.1 ps             75.2 ps
+Lane ``tx_clk`` setup arc of        110.9 ps            55.3 ps
+``tx_rst_n`` (SS view)
+Lane core output hold at FF         +63.9 ps (0 ps)     +41.7 ps (-20 ps)
+Flat, func SS setup                 +25.2 ps            -5.7 ps
+==================================  ==================  ==================
+
+The lane's whole sign-off run (``signoff run signoff/stb_lane.toml``) passed
+every check except ``record``, whose figures belong to the release (cell area
+2,756.7 against 2,827 um2, wire length 129,660 against 121,330 um). Clock
+slew, static drop, drc and the mutants passed. At the top only ``slack`` and
+``clocks`` were run, and both passed. The top's worst setup is the output
+``scan_out[12]`` from ``u_lane2/scan_out[2]`` at +8.0 ps. The clock targets
+script passed both levels, and flat timing passed the shift mode at SS and FF
+and the functional mode at FF.
+
+Flat timing fails the functional mode at SS by 5.7 ps, from ``scan_in[10]``
+to the first flop of lane 2's chain 0, ``u_input.index_q[0]``, through its
+scan input::
+
+    500.0  847.2 v input external delay
+     24.0  876.1 v rebuffer34/Y (BUFx3_ASAP7_75t_SL)
+     35.3  911.4 v u_lane2/scan_in_0_input1990/Y (BUFx2_ASAP7_75t_R)
+     ...        12 hold buffers, hold2675 to hold3529
+     39.2 1274.6 v u_lane2/hold3529/Y (BUFx4_ASAP7_75t_R)
+               -5.7   slack (VIOLATED)
+
+The head is the release's, but the lane now has 12 hold buffers on this input
+where the release has 10. Eight come from the clock tree stage and four from
+the later stages, each repaired with 8 ps in hand on estimated wires. The
+lane alone keeps 48.6 ps of hold on this input at FF in the functional mode,
+so the last buffers are not needed there. The top's 500 ps input budget for
+``scan_in`` also reaches the lane pin later than the lane's own 450 ps budget
+from its mean register arrival assumes, which the lane's view does not show:
+the top's own check of the same input reads +8.4 ps. The trial was therefore
+not taken into the flow. A layout build also restarts the top's drc window
+cover, which took 51 draws on the release layout.
+
+Before this trial, run ``restitch_bound200`` built the first trial's stitch,
+the -20 ps bound and the padding removal with the lane's ``tx_rst_n`` bound
+cut from 650 to 200 ps in place of the larger buffer, and ran ``make
+signoff`` on it. That
+bound moved 17,466 of the lane's 17,472 placed instances, split both reset
+synchronizers about 80 um apart (stage one beside the port buffer), raised the
+lane's ``core_clk`` skew from 41.7 to 62.8 ps, and failed the lane's sign-off
+on clock slew at TT (64.5 ps against 60) and static drop (0.548% of VDD
+against 0.5%). On that lane the top's sinks reached 358.7 ps against 350, and
+the stitch without kept ends started lane chain 0 on the lane's latest leaf,
+27 um from its input, where 13 hold buffers failed flat timing by 24.3 ps. The
+design review of that build (run ``restitch_review``, on copies of its
+databases) found these causes (*Design review*, section Stitch change).
+
+What a next build needs: an ECO that trims hold buffers on the scan inputs
+down to the specification's 10 ps at FF in both modes, or a lane budget for
+``scan_in`` that follows the top's 500 ps, then flat timing again, the whole
+sign-off of both levels and the top's drc window cover.

@@ -313,8 +313,10 @@ are listed as weaknesses in the README.
        repair and by flat timing (FF hold +3.7 ps). A minimum output delay of
        about -20 ps for the lane is the fix at the lane's level. The release
        lane already meets it with 43.9 ps to spare at FF, and a lane rebuilt
-       with the bound costs 13 cells and no slack. The bound goes into the
-       next layout build, because a new lane layout moves the top's too.
+       with the bound costs 13 cells and no slack. The ready build of the
+       stitch carries the bound and keeps 41.7 ps beyond it at FF (run
+       ``restitch_build``); it waits for its drc cover, because a new lane
+       layout moves the top's too.
      - Flat timing at FF, the top's sign-off run, the lane output report and
        the trial lane (run ``lane_output_hold``).
 
@@ -362,9 +364,9 @@ flow (DR-21). Rows that hold for the release too say so.
        (64.5 ps against 60) and static drop (0.548% against 0.5%). The top's
        sinks on that lane reached 358.7 ps against 350.
      - major
-     - Not taken. The lane keeps its 650 ps bound. In the trial the port
-       buffer is a ``BUFx6f`` instead, which leaves the placement as it was
-       and cuts the view's setup arc to 55.3 ps.
+     - Not taken. The lane keeps its 650 ps bound. In the later builds the
+       port buffer is a ``BUFx6f`` instead, which leaves the placement as it
+       was and cuts the view's setup arc to 55.3 ps.
      - Lane sign-off of ``restitch_bound200`` (the failures) and of
        ``restitch_trial2``: every check but ``record`` passed, placement
        identical to the release's.
@@ -376,10 +378,10 @@ flow (DR-21). Rows that hold for the release too say so.
        for the release: arc 110.9 ps, top slack +16.7 ps. A lane whose reset
        net took M3 gave 128.1 ps, and the top missed by 2.5 ps.
      - minor
-     - Open. The release meets the check, and flat timing holds the 800 ps
-       from the port with about 700 ps to spare. The budget text and the
-       lane's port buffer go into the next layout build, with the trial's
-       ``BUFx6f``.
+     - Open in the release, which meets the check; flat timing holds the
+       800 ps from the port with about 700 ps to spare. The ready build
+       drives the path from a ``BUFx6f`` and says so in the budget text
+       (arc 55.3 ps, run ``restitch_build``); it waits for its drc cover.
      - Top sign-off ``slack`` (release), first trial (*Scan chains stitched
        again by clock leaf (trial)*, section Failures), ``restitch_trial2``.
    * - DR-28
@@ -390,10 +392,12 @@ flow (DR-21). Rows that hold for the release too say so.
        hold buffers in the lane; the trial lane put 12 there, and the path
        failed by 5.7 ps. The lane alone kept 48.6 ps of hold on it at FF.
      - minor
-     - Open. The release passes. A next build needs a lane budget for the
-       scan inputs that follows the top's, or an ECO that trims their hold
-       buffers to the specification's 10 ps.
-     - Flat timing of the release and of ``restitch_trial2``.
+     - Open in the release, which passes. The ready build's ECO takes the
+       core scan inputs' spare hold buffers off down to 10 ps of hold (4
+       buffers), and flat functional setup at SS is +30.7 ps (run
+       ``restitch_build``); it waits for its drc cover.
+     - Flat timing of the release, of ``restitch_trial2`` and of
+       ``restitch_build``.
    * - DR-29
      - The stitch moves any functional load on a chain's output port net to
        the new chain end without a word: a load moved there on a copy of the

@@ -49,6 +49,8 @@ Lane, tx reset at 200 ps   trial      +41.0     0         +7.7      -          0
 Top on that lane           trial      +8.4      0         +6.6      -          322    2,719       ``restitch_trial``
 Lane, ends kept, BUFx6f    trial      +6.0      0         +6.9      -          0      2,757       ``restitch_trial``
 Top on that lane           trial      +8.0      0         +4.9      -          -      2,736       ``restitch_trial``
+Lane, ready stitch build   sign-off   +6.2      0         +6.9      -          0      2,756       ``restitch_build``
+Top on that lane           sign-off   +31.4     0         +5.0      -          332    2,720       ``restitch_build``
 Top, no lane pin padding   CTS        -         -         -         -          -      -           ``dr21_removal``
 Lane, drc seed 14          sign-off   -         -         -         -          0      -           ``stb_top_drc_banks``
 Top, drc row again         sign-off   -         -         -         -          334    -           ``stb_top_drc_banks``

@@ -34,4 +34,20 @@ module lane_flash_rules (
   end
 `endif
 
+`ifdef FLASH_LENGTH
+  // Count the words since the last first word
+  logic [6:0] words;
+
+  always_ff @(posedge core_clk) begin
+    if (pb_valid)
+      words <= pb_first ? 7'd0 : words + 7'd1;
+  end
+
+  // End a flash after word 127
+  always_comb begin
+    if (pb_valid && !pb_first)
+      assume (words != 7'd127);
+  end
+`endif
+
 endmodule

@@ -57,11 +57,12 @@ module lane_reset_rules (
 `endif
 
 `ifdef CLOCK_RATE
-  // Run both clocks at one rate while the tx reset is held: no more than
-  // CLOCK_RATE edges of one clock between two edges of the other
+  // Keep both clocks at one rate: no more than CLOCK_RATE tx_clk edges between two
+  // core_clk edges, since core_clk always runs, and the same the other way while the
+  // tx reset is held, since tx_clk must run in its reset
   reg  [1:0] tx_lead_q = 2'd0;
   reg  [1:0] core_lead_q = 2'd0;
-  wire [2:0] tx_lead = tx_rst_last ? 3'd0 : (core_edge ? 3'd0 : {1'b0, tx_lead_q}) + {2'd0, tx_edge};
+  wire [2:0] tx_lead = (core_edge ? 3'd0 : {1'b0, tx_lead_q}) + {2'd0, tx_edge};
   wire [2:0] core_lead = tx_rst_last ? 3'd0 : (tx_edge ? 3'd0 : {1'b0, core_lead_q}) + {2'd0, core_edge};
 
   always @($global_clock) begin
@@ -76,12 +77,19 @@ module lane_reset_rules (
 
 `ifdef RESET_OVERLAP
   // Delay the tx reset by the 3 core_clk edges from the core reset pin to the lane,
-  // so that both resets are compared as they are at the pins
+  // so that both resets are compared as they are at the pins. A release between two
+  // core_clk edges counts at the next one, so that a short release still ends an overlap.
   reg [2:0] tx_pin_q = 3'b000;
+  reg       tx_high_q = 1'b0;
+  wire      tx_high = tx_high_q || tx_rst_last;
 
   always @($global_clock) begin
-    if (core_edge)
-      tx_pin_q <= {tx_pin_q[1:0], tx_rst_last};
+    if (core_edge) begin
+      tx_pin_q <= {tx_pin_q[1:0], tx_high};
+      tx_high_q <= 1'b0;
+    end else begin
+      tx_high_q <= tx_high;
+    end
   end
 
   // Count the core_clk edges of an overlap of the two resets at the pins
@@ -101,5 +109,42 @@ module lane_reset_rules (
       assume (both_edges >= `RESET_OVERLAP);
   end
 `endif
+
+`ifdef CORE_CLOCK_ONLY
+  // Toggle core_clk in every step. A unit without tx_clk has no other clock, and the
+  // last low step before an edge decides both the clock gate latches and the flops.
+  always @* begin
+    assume (core_clk != core_clk_last);
+  end
+`endif
+
+endmodule
+
+// Output check that waits for the reset rules to decide
+
+// Report a difference only after four more core_clk edges. The overlap rule
+// looks three edges back on tx_rst_n, so a trace that ends sooner may still break it.
+module lane_late_check (
+  input core_clk,
+  input differ
+);
+
+  reg       core_clk_last = 1'b0;
+  reg       seen = 1'b0;
+  reg [2:0] edges = 3'd0;
+
+  wire core_edge = core_clk && !core_clk_last;
+
+  always @($global_clock) begin
+    core_clk_last <= core_clk;
+    if (differ)
+      seen <= 1'b1;
+    if ((seen || differ) && core_edge && edges != 3'd7)
+      edges <= edges + 3'd1;
+  end
+
+  always @* begin
+    assert (!(seen && edges >= 3'd4));
+  end
 
 endmodule

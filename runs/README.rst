@@ -51,6 +51,7 @@ Lane, ends kept, BUFx6f    trial      +6.0      0         +6.9      -          0
 Top on that lane           trial      +8.0      0         +4.9      -          -      2,736       ``restitch_trial``
 Lane, ready stitch build   sign-off   +6.2      0         +6.9      -          0      2,756       ``restitch_build``
 Top on that lane           sign-off   +31.4     0         +5.0      -          332    2,720       ``restitch_build``
+Top, its drc windows       sign-off   -         -         -         -          332    -           ``restitch_build``
 Top, no lane pin padding   CTS        -         -         -         -          -      -           ``dr21_removal``
 Lane, drc seed 14          sign-off   -         -         -         -          0      -           ``stb_top_drc_banks``
 Top, drc row again         sign-off   -         -         -         -          334    -           ``stb_top_drc_banks``

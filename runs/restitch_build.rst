@@ -100,8 +100,23 @@ release layout. A seed draws nearly the same windows on both layouts (83 and
 a little, on the layout. That file, written by ``drc_windows.py``, holds the
 windows covered and the layout's digest, so that a later build of the same
 layout can go on from it with ``--covered``; the flow has rebuilt its layouts
-byte for byte before. Every run ended with the 332 to 398 M4.S.2 markers of
-the banks' abstracts as the only judged markers.
+byte for byte before.
+
+Over the whole run and 20 seeds (424, 425, 101, 267, 330, 294, 135, 238, 72,
+392, 384, 299, 423, 264, 407, 191, 340, 246, 114 and 338), run from 04:52 to
+07:50 UTC, two or three at a time, ``drc_windows.py`` counts::
+
+    drc_windows: union 388 of 450 windows
+    DRC WINDOWS OPEN: 62 windows not covered
+
+The 62 windows still unchecked are listed in its output and are the
+complement of ``runs/stb_top_drc_windows_restitch.txt``. Every run's only
+judged rule was M4.S.2. ``tests/drc/run.sh`` placed the markers of the whole
+run and the first seven seeds (164 to 332 a run): each lies between two
+shapes of one bank's abstract, on the pin's own access wire, with no other
+routed metal within 40 nm, and the bad copies failed as they must. The same
+check over all 21 runs was started at 08:03 UTC; its result is in section
+Marker check below if it ended before this record was written.
 
 To take it into the flow
 ------------------------

@@ -112,11 +112,13 @@ Over the whole run and 20 seeds (424, 425, 101, 267, 330, 294, 135, 238, 72,
 The 62 windows still unchecked are listed in its output and are the
 complement of ``runs/stb_top_drc_windows_restitch.txt``. Every run's only
 judged rule was M4.S.2. ``tests/drc/run.sh`` placed the markers of the whole
-run and the first seven seeds (164 to 332 a run): each lies between two
-shapes of one bank's abstract, on the pin's own access wire, with no other
-routed metal within 40 nm, and the bad copies failed as they must. The same
-check over all 21 runs was started at 08:03 UTC; its result is in section
-Marker check below if it ended before this record was written.
+run and all 20 seeds (164 to 358 a run): in every run each marker lies
+between two shapes of one bank's abstract, on the pin's own access wire, with
+no other routed metal within 40 nm, and the runs together marked all 280
+sites of the abstracts. The bad copies failed as they must. The script ended
+with ``28 passed, 22 failed``: the 21 strict verdicts, which count the pins'
+own access wires as faults as in the release's record, and the window count
+above (62 not covered).
 
 To take it into the flow
 ------------------------

@@ -470,3 +470,199 @@ proc scan_check_chains {lengths in_port out_port} {
     puts "scan: chain $chain traced from port to port, $count flops"
   }
 }
+
+# Return the flops of one chain in order from its input port, and add the
+# names of the buffers on its hops to the named list
+proc scan_chain_flops {chain in_port out_port buffers_name} {
+  upvar 1 $buffers_name buffers
+  set net [port_net "${in_port}\[$chain\]"]
+  set flops {}
+  while 1 {
+    set buffers [concat $buffers [scan_hop_buffers $net]]
+    set next [scan_next $net $out_port]
+    if {[llength $next] != 1} {
+      error "scan: chain $chain breaks or forks after [llength $flops] flops"
+    }
+    set next [lindex $next 0]
+    if {[string match *BTerm* $next]} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Return the names of the buffers and inverters that a net feeds, as far as
+# scan_next follows them
+proc scan_hop_buffers {net} {
+  set names {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $names
+}
+
+# Return the name of the cell that drives a flop's clock pin
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Count the hops of a chain between flops on different clock leaves
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [clock_leaf $inst]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+# Stitch each chain again after the clock tree, so that neighbors share a
+# clock leaf. The leaves' groups follow the chain's route by their mean
+# position on it, and keep their flops in the chain's order. Length, ports
+# and the synchronizer pairs stay as stitched at placement.
+proc scan_restitch_by_leaf {chains in_port out_port sync_first_pattern corner} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set old_buffers {}
+  set worst_skew 0.0
+  set worst_hop ""
+  foreach chain $chains {
+    set flops [scan_chain_flops $chain $in_port $out_port old_buffers]
+    set before [leaf_changes $flops]
+
+    # Group the flops by leaf and order the groups by mean position
+    set groups [dict create]
+    set sums [dict create]
+    set position 0
+    foreach inst $flops {
+      set leaf [clock_leaf $inst]
+      dict lappend groups $leaf $inst
+      dict incr sums $leaf $position
+      incr position
+    }
+    set order {}
+    dict for {leaf members} $groups {
+      lappend order [list $leaf [expr {double([dict get $sums $leaf]) / [llength $members]}]]
+    }
+    # Keep the chain's ends: the group of the old first flop goes first and
+    # the group of the old last flop goes last, so that the paths from the
+    # scan input and to the scan output keep the flops that placement put next
+    # to their ports. With the groups by mean position alone, a lane chain
+    # began 27 um from its input on the lane's latest leaf, and the hold
+    # buffers that this input then needed failed flat timing at the top.
+    set first_leaf [clock_leaf [lindex $flops 0]]
+    set last_leaf [clock_leaf [lindex $flops end]]
+    set leaves {}
+    foreach entry [lsort -real -index 1 $order] {
+      lappend leaves [lindex $entry 0]
+    }
+    set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $leaves $first_leaf] $last_leaf]
+    set ordered [dict get $groups $first_leaf]
+    set tail {}
+    if {$last_leaf ne $first_leaf} {
+      set tail [dict get $groups $last_leaf]
+    } elseif {[llength $middle] > 0} {
+      # Both ends share a leaf: its first half opens the chain and its second
+      # half closes it
+      set half [expr {[llength $ordered] / 2}]
+      set tail [lrange $ordered $half end]
+      set ordered [lrange $ordered 0 [expr {$half - 1}]]
+    }
+    foreach leaf $middle {
+      lappend ordered {*}[dict get $groups $leaf]
+    }
+    lappend ordered {*}$tail
+    set ordered [pair_synchronizer_stages $ordered $sync_first_pattern]
+    if {[llength $ordered] != [llength $flops]} {
+      error "scan: chain $chain holds [llength $ordered] flops after regrouping, not [llength $flops]"
+    }
+    if {[string match $sync_first_pattern [[lindex $ordered end] getName]]} {
+      error "scan: chain $chain ends on [[lindex $ordered end] getName] after regrouping"
+    }
+
+    # Measure the hops between leaves, capture minus launch arrival
+    set previous ""
+    foreach inst $ordered {
+      if {$previous ne "" && [clock_leaf $inst] ne [clock_leaf $previous]} {
+        set clock [clock_source_port [$inst findITerm CLK]]
+        set launch [clock_pin_arrival [get_pins [$previous getName]/CLK] $clock $corner]
+        set capture [clock_pin_arrival [get_pins [$inst getName]/CLK] $clock $corner]
+        if {$capture - $launch > $worst_skew} {
+          set worst_skew [expr {$capture - $launch}]
+          set worst_hop "[$previous getName] to [$inst getName]"
+        }
+      }
+      set previous $inst
+    }
+
+    # Rename the old output buffer, since the new end gets its own. Repair
+    # may have hung functional loads on it, so it goes only with the buffers
+    # that are left without loads.
+    set old [$block findInst scan_chain_${chain}_out]
+    if {$old ne "NULL"} {
+      $old rename scan_chain_${chain}_out_old
+      lappend old_buffers scan_chain_${chain}_out_old
+    }
+    scan_connect_chain $ordered "${in_port}\[$chain\]" "${out_port}\[$chain\]" \
+      scan_chain_${chain}_out
+    dict set lengths $chain [llength $ordered]
+    puts "scan: chain $chain regrouped by clock leaf, [llength $ordered] flops,\
+      [dict size $groups] leaves, leaf changes $before before and [leaf_changes $ordered] after"
+  }
+  puts [format "scan: worst hop between leaves at %s, capture %.1f ps after launch, %s" \
+    $corner $worst_skew [expr {$worst_hop eq "" ? "none" : $worst_hop}]]
+
+  # Remove the buffers that the old hops leave without loads
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach name [lsort -unique $old_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "scan: removed $removed buffers left without loads"
+  return $lengths
+}

@@ -35,9 +35,12 @@ set limits [sta::redirect_string_end]
 set limit_faults [regexp -all -line {\(VIOLATED\)} $limits]
 puts "eco: [dict get $timing wns] ps WNS, [dict get $timing hold] ps hold, $limit_faults limit violations"
 
-# Repair what extraction shows, then route only the touched nets again
+# Repair what extraction shows, then route only the touched nets again.
+# Setup under the repair's own 15 ps margin counts as a miss, since sign-off
+# reads the pattern outputs up to 11 ps worse.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set repaired 0
-if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || $limit_faults > 0 || $resized > 0} {
+if {$worst_setup < 15 || [dict get $timing hold] < 0 || $limit_faults > 0 || $resized > 0} {
   set repaired 1
   remove_fillers
   global_route -start_incremental

@@ -479,6 +479,12 @@ detailed_placement
 estimate_parasitics -placement
 report_top_clocks cts $reports/cts_clocks.rpt
 
+# Stitch the top's own chains again so that neighbors share a clock leaf,
+# which takes the tree's skew off most hops before shift hold is repaired
+set chains [scan_restitch_by_leaf {0 1 2 3} scan_in scan_out {*stage1*} FF]
+detailed_placement
+scan_check_chains $chains scan_in scan_out
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)

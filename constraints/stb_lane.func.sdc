@@ -40,7 +40,7 @@ set_input_delay {*}$tx -min -50 [get_ports {scan_in[2]}]
 # Budget the outputs to the column check and the register file
 set core_outputs [get_ports {prof_tick* prof_valid lane_status scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -max 650 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min -20 $core_outputs
 
 # Budget the pattern outputs to the serializer pins of the top
 set tx_outputs [get_ports {pat_data* pat_valid pat_first scan_out[2]}]

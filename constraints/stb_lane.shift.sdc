@@ -39,7 +39,7 @@ set_input_delay {*}$tx -min -50 [get_ports {scan_in[2]}]
 # Budget the outputs, with the functional hold budget
 set core_outputs [get_ports {prof_tick* prof_valid lane_status scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min -20 $core_outputs
 set tx_outputs [get_ports {pat_data* pat_valid pat_first scan_out[2]}]
 set_output_delay {*}$tx -max 4000 $tx_outputs
 set_output_delay {*}$tx -min -50 $tx_outputs

@@ -143,13 +143,16 @@ sink can switch up to 70 ps before the lane mean, which the lane's outputs
 lose. The wire from lanes 0 and 3 to the column check takes about 150 ps,
 the four-operand sum about 390 ps and the setup about 35 ps. The output delay
 is therefore 70 + 575 = 645 ps, kept at 650 ps, and the lane keeps 320 ps
-from its register clock to the pin. The minimum output delay is 0, counted
-from the lane's mean register arrival, as every budget of the lane is. The
-specification's window (top sinks 290 to 340 ps, lane flops 330 to 390 ps)
-lets the latest top sink switch up to 10 ps after the lane's earliest
-register, and some 40 ps after it with the hold derates, so hold on these
-outputs rests on the top's own repair, which times them against the lane's
-fast view, and on the flat timing check (review findings DR-24 and DR-32).
+from its register clock to the pin. The minimum output delay is -20 ps,
+counted from the lane's mean register arrival, as every budget of the lane
+is. The specification's window (top sinks 290 to 340 ps, lane flops 330 to
+390 ps) lets the latest top sink switch up to 10 ps after the lane's earliest
+register, and some 40 ps after it with the hold derates. The lane therefore
+holds each of these outputs 20 ps past its mean arrival by its own repair
+(review findings DR-24 and DR-32), and the lane built with the bound keeps
+41.7 ps beyond it at FF (``prof_tick[162]``, run ``restitch_build``). The
+top's repair against the lane's fast view and the flat timing check cover the
+same paths from the other side.
 
 **Pattern outputs** (``pat_data``, ``pat_valid``, ``pat_first``,
 ``scan_out[2]``). The top's pins have 450 ps and -50 ps against ``tx_clkL``.
@@ -190,8 +193,8 @@ directly below the port, and the lane takes 650 ps to its two synchronizers.
    * - outputs to the top
      - core_clk
      - 650
-     - 0
-     - 4,000, 0
+     - -20
+     - 4,000, -20
    * - pattern outputs, ``scan_out[2]``
      - tx_clk
      - 700

@@ -30,7 +30,7 @@ load_ff = 10.0
 name = "*"
 modes = ["func"]
 input_ns = [-0.05, 0.45]
-output_ns = [0.0, 0.65]
+output_ns = [-0.02, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -45,7 +45,7 @@ load_ff = 10.0
 name = "*"
 modes = ["shift"]
 input_ns = [-0.05, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.02, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -170,6 +170,12 @@ after the lane's mean ``tx_clk`` arrival.
 **tx reset.** ``tx_rst_n`` is asynchronous and bounded at 800 ps from the top
 port to the first synchronizer stage. The top takes 150 ps to the lane pin,
 directly below the port, and the lane takes 650 ps to its two synchronizers.
+At the top the lane is a hardened block, so the top's 150 ps check ends on
+the setup arc of the lane's view, which is the lane's own path to the first
+stage less the lane's clock latency there (review finding DR-27). The lane
+therefore drives that path, some 80 um long, from a ``BUFx6f`` port buffer,
+which keeps the arc at 55.3 ps. With a ``BUFx2`` it was 110.9 ps, and 128.1 ps
+on a lane whose reset net took M3, where the top missed by 2.5 ps.
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,15 @@ foreach port [all_inputs -no_clocks] {
   }
   if {$bare} {
     set name [string map {[ _ ] {}} [get_full_name $port]]
-    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R \
+    # The tx reset's buffer drives both synchronizers at the west end, some
+    # 80 um away. The lane's view carries this path into the top's 150 ps
+    # check to the lane pin. A BUFx2 there took about 90 ps, and when the net
+    # was routed on M3 the top missed that check by 2.5 ps.
+    set cell BUFx2_ASAP7_75t_R
+    if {[get_full_name $port] eq "tx_rst_n"} {
+      set cell BUFx6f_ASAP7_75t_R
+    }
+    insert_buffer -net [get_full_name $net] -buffer_cell $cell \
       -buffer_name ${name}_input -net_name ${name}_buffered
     set_dont_touch [get_cells ${name}_input*]
     puts "cts: buffered input [get_full_name $port]"

@@ -666,3 +666,90 @@ proc scan_restitch_by_leaf {chains in_port out_port sync_first_pattern corner} {
   puts "scan: removed $removed buffers left without loads"
   return $lengths
 }
+
+# List the hold buffers between a scan input port and the first flop of its
+# chain, from the port side. The path may hold only single-load buffers up to
+# the flop's SI pin; those named hold* are listed, the port's own input
+# buffer is passed over.
+proc scan_input_hold_chain {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  set net [$bterm getNet]
+  set chain {}
+  set start 1
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > [expr {$start ? 1 : 0}]} {
+      return [list $chain ""]
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list $chain "$name/SI"]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $chain ""]
+    }
+    if {[string match hold* $name]} {
+      lappend chain $name
+    }
+    set start 0
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Take hold buffers off the end of a scan input's chain while the first
+# flop's hold slack, over every corner loaded, stays at or above the margin
+# without them. Each buffer's own delay is read on the worst hold path. With
+# count set, only count the first buffer of each chain that could go.
+proc trim_scan_input_hold {ports margin {count 0}} {
+  set trimmed 0
+  foreach port $ports {
+    lassign [scan_input_hold_chain $port] chain pin
+    if {$pin eq ""} {
+      puts "scan: $port does not run through buffers to a scan input, left as it is"
+      continue
+    }
+    while {[llength $chain] > 0} {
+      set last [lindex $chain end]
+      set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] 0]
+      set slack [get_property $path slack]
+      set before ""
+      set after ""
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {$name eq "$last/A"} {
+          set before [get_property $point arrival]
+        } elseif {$name eq "$last/Y"} {
+          set after [get_property $point arrival]
+        }
+      }
+      if {$before eq "" || $after eq ""} {
+        break
+      }
+      set delay [expr {$after - $before}]
+      if {$slack - $delay < $margin} {
+        break
+      }
+      if {$count} {
+        incr trimmed
+        break
+      }
+      remove_buffers [get_cells $last]
+      puts [format "scan: %s: removed %s, hold at %s %.1f ps, %.1f ps without it" \
+        $port $last $pin $slack [expr {$slack - $delay}]]
+      set chain [lrange $chain 0 end-1]
+      incr trimmed
+    }
+  }
+  return $trimmed
+}

@@ -39,8 +39,12 @@ puts "eco: [dict get $timing wns] ps WNS, [dict get $timing hold] ps hold, $limi
 # Setup under the repair's own 15 ps margin counts as a miss, since sign-off
 # reads the pattern outputs up to 11 ps worse.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+# The core chains' inputs only: on the tx chain's input this stage read
+# 17 ps more hold than sign-off, which then failed by 3.5 ps after a trim
+set scan_inputs {scan_in[0] scan_in[1]}
+set spare_hold [trim_scan_input_hold $scan_inputs 10 1]
 set repaired 0
-if {$worst_setup < 15 || [dict get $timing hold] < 0 || $limit_faults > 0 || $resized > 0} {
+if {$worst_setup < 15 || [dict get $timing hold] < 0 || $limit_faults > 0 || $resized > 0 || $spare_hold > 0} {
   set repaired 1
   remove_fillers
   global_route -start_incremental
@@ -48,6 +52,15 @@ if {$worst_setup < 15 || [dict get $timing hold] < 0 || $limit_faults > 0 || $re
   # Repair setup with 15 ps in hand, since sign-off's extraction read the
   # pattern outputs up to 11 ps worse than this one
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
+  # Take off the scan inputs' spare hold buffers, down to 10 ps of hold at
+  # the worst corner, before hold is repaired again. These inputs come
+  # straight from the top's ports, whose 500 ps budget reaches the lane pin
+  # later than the lane's own 450 ps assumes, so each spare buffer comes off
+  # setup in flat timing (DR-28). Repair at the earlier stages on estimated
+  # wires left some 50 ps of hold at FF on the head of chain 0. The removal
+  # reads each buffer's own delay only, and once took 14 ps more than that,
+  # so the hold repair below puts back what the new wires need.
+  puts "eco: scan input hold buffers removed: [trim_scan_input_hold $scan_inputs 10]"
   # Repair hold at every corner with 3 ps beyond the constraints' 10 ps of
   # uncertainty. Earlier stages keep 8 ps, since the routed wires read hold up
   # to 10 ps worse than their estimates, and 3 ps there left global routing

@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 LANE_COMMON := flow/stb_lane/setup.tcl $(filter-out flow/lib/image.tcl,$(sort $(wildcard flow/lib/*.tcl))) flow/lane.mk
 
 .PHONY: floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane gds-lane views-lane \
-	image-lane early-lane slack-lane signoff-lane
+	image-lane early-lane slack-lane signoff-lane check-stitch-faults
 
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
 place-lane: $(LANE_BUILD)/place.odb
@@ -137,3 +137,8 @@ signoff-lane: $(LANE_BUILD)/final.gds $(LANE_VIEW_FILES)
 # Hold the placed lane to its constraints and tap rule
 early-lane: $(LANE_BUILD)/place.def
 	signoff run signoff/stb_lane.toml --early $(LANE_BUILD)/place.def
+
+# Stitch the lane's chains again on copies with seeded faults
+check-stitch-faults: $(LANE_BUILD)/cts.odb
+	PNR='$(PNR)' PLATFORM_DIR='$(LANE_PLATFORM)' LANE_NETLIST='$(LANE_NETLIST)' LANE_FUNC_SDC='$(LANE_FUNC_SDC)' \
+	  tests/scan/stitch_faults.sh $(LANE_BUILD)

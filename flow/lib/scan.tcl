@@ -256,13 +256,24 @@ proc scan_connect_chain {members in_port out_port buffer_name} {
     }
   }
 
-  # Free the output port from its placeholder driver
+  # Stop if the output port also feeds logic, which the new chain end would
+  # then drive
   set out_net [port_net $out_port]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "scan: $out_port also drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+
+  # Free the output port from its placeholder driver
   foreach iterm [$out_net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     set driver [$iterm getInst]
+    if {[$driver isDoNotTouch]} {
+      error "scan: [$driver getName] drives $out_port but is marked don't-touch"
+    }
     $iterm disconnect
     set loads 0
     foreach other [$driver getITerms] {
@@ -654,6 +665,9 @@ proc scan_restitch_by_leaf {chains in_port out_port sync_first_pattern corner} {
         set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
       }
       if {$loads == 0} {
+        if {[$inst isDoNotTouch]} {
+          error "scan: $name is left without loads but marked don't-touch"
+        }
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} {
           odb::dbNet_destroy $net

@@ -460,10 +460,21 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+set latest 0.0
 foreach {clock name head pins} $branches {
   if {[llength $pins]} {
-    puts [format "clocks: %s at %.1f ps, target %.1f ps" $name [mean_arrival $pins] [dict get $targets $clock]]
+    set arrival [mean_arrival $pins]
+    puts [format "clocks: %s at %.1f ps, target %.1f ps" $name $arrival [dict get $targets $clock]]
+    set latest [expr {max($latest, $arrival)}]
   }
+}
+
+# Stop when a padded branch ends past the top sinks' 340 ps (specification,
+# section Clock trees and latency budget). Sign-off read a build whose
+# branches reached 344.5 ps here at 358.7 ps, over the 350 ps cap.
+puts [format "clocks: latest padded branch at %.1f ps, limit 340.0 ps" $latest]
+if {$latest > 340.0} {
+  error [format "clocks: a padded branch reaches %.1f ps, past 340 ps" $latest]
 }
 
 # Report the lane pins. No lane pin is padded (specification, section Clock

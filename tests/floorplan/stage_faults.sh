@@ -54,6 +54,19 @@ run_constraint_case() {
   expect_failure "$name" "$message" "$dir/place.log" $?
 }
 
+# Run the clock tree stage on constraints with one seeded fault
+run_clock_case() {
+  local name=$1 message=$2 edit=$3
+  local dir=$work/$name
+  mkdir -p "$dir"
+  cp "$build/place.odb" "$dir/"
+  cp constraints/stb_top.func.sdc constraints/stb_top.crossings.sdc "$dir/"
+  sed -i -E "$edit" "$dir/stb_top.func.sdc"
+  echo "stage_faults: building clock trees with $name"
+  RESULTS_DIR=$dir SDC_FILE=$dir/stb_top.func.sdc "$PNR" -exit flow/stb_top/cts.tcl > "$dir/cts.log" 2>&1
+  expect_failure "$name" "$message" "$dir/cts.log" $?
+}
+
 # Seed a fault into the placed database and run the stage's checks
 run_layout_case() {
   local name=$1 message=$2
@@ -67,6 +80,7 @@ run_layout_case() {
 
 run_constraint_case unmatched_constraint "match nothing" '$a set_false_path -to [get_pins u_no_such_cell/D]'
 run_constraint_case unconstrained_endpoint "untimed" 's/\{reg_ack reg_rdata\*\}/{reg_rdata*}/'
+run_clock_case late_source "a padded branch reaches" '$a set_clock_latency -source 60 [get_clocks core_clk]'
 run_layout_case macro_overlap "checks: macros .* overlap"
 run_layout_case macro_outside "outside the die"
 run_layout_case cell_overlap "ERROR DPL-0033"

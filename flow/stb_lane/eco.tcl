@@ -103,7 +103,15 @@ foreach timing_corner $lane_corners {
 }
 check_constraints
 report_clock_trees final $reports/final_clocks.rpt
-report_stage_timing final $reports/final_timing.rpt
+set final [report_stage_timing final $reports/final_timing.rpt]
+
+# Report what the repair left of its 15 ps margin, and stop on a miss
+set final_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: final worst setup %.1f ps against the repair's 15 ps margin, worst hold %.1f ps" \
+  $final_setup [dict get $final hold]]
+if {$final_setup < 0 || [dict get $final hold] < 0} {
+  error "eco: the final layout misses setup or hold"
+}
 set figures [design_figures]
 puts [format "eco: %d cells, %.1f um2, %.1f%% utilization" \
   [dict get $figures cells] [dict get $figures cell_area] [dict get $figures utilization]]

@@ -13,19 +13,21 @@ interface description. This guide covers what you need to place, power,
 clock and time the block on the chip.
 
 Every figure below names the run that gave it. The layouts are the final
-layouts of the closing build, made by the flow at commit ``b90b552``, with
-the following SHA-256 digests.
+layouts of the leaf stitch build, made by the flow at commit ``b2a2527``, with
+the following SHA-256 digests. ``make signoff`` first made them at commit
+``3298a1e``, and the flow at ``b2a2527`` rebuilt them unchanged.
 
 =====  ========================  ========================
 Level  ``final.def``             ``final.odb``
 =====  ========================  ========================
-Top    ``36dc98c52622...``       ``6fe12c9fd15e...``
-Lane   ``d530c8d9d099...``       ``dbe031113713...``
+Top    ``763f5591d3bf...``       ``e681fc92ae23...``
+Lane   ``decba11188e6...``       ``5b9a66e7e19e...``
 =====  ========================  ========================
 
-The whole sign-off runs of these layouts are the run ``closing_signoff``.
-The views, pins and clock tree paths come from ``make handoff`` on the same
-layouts (handoff of the closing build).
+The whole sign-off runs of these layouts, with the project's own checks
+that follow them in ``make signoff``, are the run ``restitch_adopted``. The
+views, pins and clock tree paths come from ``make handoff`` on the same
+layouts (handoff of the leaf stitch build).
 
 Instantiating the block
 -----------------------
@@ -33,7 +35,7 @@ Instantiating the block
 Instantiate ``stb_top`` from its netlist or from its Liberty and LEF views,
 which ``make handoff`` writes (section Views and corners). The block has 904
 signal port bits and the two supplies ``VDD`` and ``VSS`` (view check of
-the handoff of the closing build). Its netlist holds the lanes and banks as
+the handoff of the leaf stitch build). Its netlist holds the lanes and banks as
 instances, so a flat run of your own reads the lane's netlist and SPEF
 for each of the four copies as well.
 
@@ -57,7 +59,7 @@ The 528 north pins are the pattern ports, ``tx_clk[3:0]`` and
 ``tx_rst_n[3:0]``. The 376 south pins are the dose stream, the flash
 handshake, the register port, the other clocks and resets, and the scan
 ports. The counts and positions come from the top's abstract written by the
-handoff of the closing build.
+handoff of the leaf stitch build.
 
 =====================================  ==============================  ====================
 South pins                             From west to east (um)          Clock
@@ -98,7 +100,7 @@ gaps above each lane differ from the pitch. Above lane 0 the pin centers
 run from 8.220 um (``pat0_data[0]``) to 108.828 um (``pat0_data[127]``),
 with ``tx_clk[0]`` at 58.908 um. Each further lane adds 110.016 um, up to
 438.876 um for ``pat3_data[127]`` (top abstract from the handoff of the
-closing build). The floorplan check, which CI runs on the placed top, fails
+leaf stitch build). The floorplan check, which CI runs on the placed top, fails
 unless every lane's north pins stand in this order from west to east.
 
 Clocks
@@ -122,22 +124,22 @@ Latency at the pins
 The block's clock trees are built and closed. You balance your own clock
 tree against the insertion delay inside the block, which the Liberty views
 give as clock tree paths. The figures below are at the lowest input slew,
-rising edge, without derate, from the views of the handoff of the closing
-build, in ps. ``core_clk`` also clocks the banks, whose timing view is
+rising edge, without derate, from the views of the handoff of the leaf
+stitch build, in ps. ``core_clk`` also clocks the banks, whose timing view is
 typical only, so its figures are estimates.
 
 ==========================  ==============  ==============  ==============
 Clock pin                   SS              TT              FF
 ==========================  ==============  ==============  ==============
-``core_clk`` (estimate)     252.6 to 349.1  189.5 to 280.3  144.6 to 244.2
-``rast_clk``                182.4 to 215.6  141.9 to 160.5  112.4 to 131.5
-``ctl_clk``                 71.7 to 78.5    56.7 to 62.0    48.7 to 53.5
-``tx_clk[L]``               50.7 to 85.6    40.7 to 72.6    34.9 to 66.0
+``core_clk`` (estimate)     254.2 to 344.4  190.2 to 276.5  144.8 to 241.8
+``rast_clk``                184.6 to 217.4  143.3 to 165.1  112.2 to 138.6
+``ctl_clk``                 69.4 to 75.5    54.3 to 59.2    46.3 to 50.9
+``tx_clk[L]``               53.6 to 87.9    43.3 to 74.6    36.8 to 68.0
 ==========================  ==============  ==============  ==============
 
 At SS the whole sign-off run of the top gives mean clock arrivals at the
-port registers of 295.6 ps for ``core_clk``, 216.9 ps for ``rast_clk`` and
-90.9 ps for ``ctl_clk`` (run ``closing_signoff``). The endpoint groups, from
+port registers of 297.3 ps for ``core_clk``, 217.1 ps for ``rast_clk`` and
+91.5 ps for ``ctl_clk`` (run ``restitch_adopted``). The endpoint groups, from
 the banks to the reset synchronizers, are listed with their arrivals at SS
 with the late derate in Clock offsets. No offset is scheduled in either
 level.
@@ -148,30 +150,30 @@ Skew window
 Every ``core_clk`` sink of the block, the lanes' registers included, must
 arrive inside one 100 ps window at SS with the late derate, planned at 290
 to 390 ps, with no scheduled offset (specification, section Clock trees and
-latency budget). The clock targets script measured 296.3 to 381.3 ps on the
-final layouts with the lanes linked in, a spread of 85.1 ps inside the
-100 ps target (run ``stb_top_clock_trunk``). The top's sinks reach 327.2 ps
-against their 350 ps cap, ``rast_clk`` 241.7 ps and ``ctl_clk`` 98.6 ps.
-The lanes' registers reach 381.3 ps against their 595 ps cap. No lane pin
+latency budget). The clock targets script measured 298.0 to 376.4 ps on the
+final layouts with the lanes linked in, a spread of 78.3 ps inside the
+100 ps target (run ``restitch_adopted``). The top's sinks reach 329.7 ps
+against their 350 ps cap, ``rast_clk`` 243.2 ps and ``ctl_clk`` 98.6 ps.
+The lanes' registers reach 376.4 ps against their 595 ps cap. No lane pin
 driver is padded, so the window rests on the trunk's own delay to the lane
-pins and keeps 14.9 ps to its limit.
+pins and keeps 21.7 ps to its limit.
 
 ==================================  =========  =======  =======================
 Skew at SS                          Measured   Limit    Run
 ==================================  =========  =======  =======================
-``core_clk``, top sinks             30.9 ps    80 ps    ``stb_top_clock_trunk``
-``core_clk``, lane registers        43.9 ps    80 ps    ``stb_top_clock_trunk``
-``rast_clk``                        22.4 ps    80 ps    ``stb_top_clock_trunk``
-``ctl_clk``                         3.7 ps     80 ps    ``stb_top_clock_trunk``
-``tx_clk[L]``                       33.0 ps    80 ps    ``stb_top_clock_trunk``
-Top port registers, ``core_clk``    12.9 ps    50 ps    ``closing_signoff``
-Top port registers, ``rast_clk``    9.8 ps     80 ps    ``closing_signoff``
-Lane port registers, ``tx_clk``     18.5 ps    50 ps    ``closing_signoff``
+``core_clk``, top sinks             31.6 ps    80 ps    ``restitch_adopted``
+``core_clk``, lane registers        41.0 ps    80 ps    ``restitch_adopted``
+``rast_clk``                        22.6 ps    80 ps    ``restitch_adopted``
+``ctl_clk``                         2.9 ps     80 ps    ``restitch_adopted``
+``tx_clk[L]``                       32.1 ps    80 ps    ``restitch_adopted``
+Top port registers, ``core_clk``    13.7 ps    50 ps    ``restitch_adopted``
+Top port registers, ``rast_clk``    11.7 ps    80 ps    ``restitch_adopted``
+Lane port registers, ``tx_clk``     17.4 ps    50 ps    ``restitch_adopted``
 ==================================  =========  =======  =======================
 
 The port budgets count from the block's mean register arrival, about
-300 ps after its ``core_clk`` pin at SS (295.6 ps at the port registers,
-run ``closing_signoff``). Clock your own flash handshake registers about
+300 ps after its ``core_clk`` pin at SS (297.3 ps at the port registers,
+run ``restitch_adopted``). Clock your own flash handshake registers about
 that late, or take the difference from your side of the budget. Each
 ``tx_clk[L]`` comes from its serializer with no relation to ``core_clk``.
 
@@ -231,28 +233,48 @@ resets (in)                                 none         as crossings        as 
 The handoff writes each mode's constraints as the block was closed, with
 every budget resolved against a named reference register (section Views and
 corners). The whole sign-off runs give these worst slacks in the functional
-mode (run ``closing_signoff``).
+mode (run ``restitch_adopted``).
 
 =====================  ============================  ============================
 Slack                  Top                           Lane
 =====================  ============================  ============================
-Setup at SS            +16.7 ps, ``tx_rst_n[1]`` to  +59.5 ps, tracker to profile
-                       the pin of ``u_lane1``
-Output setup at SS     +61.6 ps, ``scan_out[8]``     +24.5 ps, ``pat_data[29]``
-Hold at FF             +8.1 ps, ``reg_we``           +4.6 ps, pattern FIFO scan
+Setup at SS            +31.4 ps, intake read         +36.7 ps, ``pb_first`` to
+                       pointer to its ``rast_clk``   the input stage
+                       synchronizer
+Output setup at SS     +65.2 ps, ``scan_out[6]``     +6.2 ps, ``pat_data[32]``
+Hold at FF             +7.2 ps, ``reg_wdata[1]``     +6.9 ps, pattern FIFO scan
                                                      input
 =====================  ============================  ============================
 
-In the shift mode the top's worst hold is +4.9 ps at FF, from ``dose_data``
+Each ``tx_rst_n[L]`` is bounded at 150 ps from its port to the pin of its
+lane, and the worst of the four keeps +59.8 ps at SS (``tx_rst_n[1]``, run
+``restitch_adopted``). This check ends on the setup arc of the lane's view,
+which covers the lane's own path of some 80 um to its reset synchronizers.
+The lane drives that path from a ``BUFx6f`` port buffer to keep the arc
+short, so that the routing of the reset net inside the lane does not decide
+the top's margin.
+
+In the shift mode the top's worst hold is +5.0 ps at FF, from ``dose_data``
 into an intake entry. Timed flat, with the lanes' netlists and wires linked
-in, the block has +25.2 ps of setup at SS and +3.7 ps of hold at FF (run
-``stb_top_clock_trunk``). Paths through the banks use their typical view
+in, the block has +30.7 ps of setup at SS and +7.1 ps of hold at FF (run
+``restitch_adopted``). Paths through the banks use their typical view
 with a 10% derate, so those slacks are estimates.
 
+Inside the block, each lane holds its ``core_clk`` outputs to the top
+(``prof_tick``, ``prof_valid``, ``lane_status`` and the scan outputs of its
+two ``core_clk`` chains) at least 20 ps past its mean register arrival, in
+both modes, through a minimum output delay of -20 ps. The derated clock
+window lets the top's latest sinks switch after the lane's earliest
+registers, so the lane covers this hold with its own repair. At FF the
+closest of these outputs, ``prof_tick[162]``, has +31.9 ps of hold slack
+(run ``restitch_adopted``).
+
 Hold was repaired at SS and FF with 3 ps beyond the constraints' 10 ps
-uncertainty. The hold buffers take 5.93% of the top's standard-cell area
-(2,135 buffers) and 7.19% of the lane's (2,543), under the specification's
-8% (run ``hold_buffers``).
+uncertainty. In the lane's ECO the flow first takes the spare hold buffers
+off the scan inputs of the core chains, down to 10 ps of hold, and then
+repairs hold again. The hold buffers take 2.87% of the top's standard-cell
+area (958 buffers) and 4.61% of the lane's (1,495), under the
+specification's 8% (run ``restitch_adopted``).
 
 Scan
 ----
@@ -261,8 +283,9 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 each inside one clock domain, so no lockup latch is needed. Chain *c* of
 lane *L* is chain 4 + 3\ *L* + *c*. Some chains invert, because the kit's scan
 flip-flop has only an inverted output. The lengths below come from the scan
-trace of the final layouts of the closing build in the scan shift
-simulation, which shifted every chain of both levels without a fault.
+trace of the final layouts in the scan shift simulation of run
+``restitch_adopted``, which shifted every chain of both levels without a
+fault.
 
 ==============  ================  ==========  =========
 Chains          Clock             Flops each  Polarity
@@ -274,6 +297,13 @@ Chains          Clock             Flops each  Polarity
 4 + 3L, 5 + 3L  ``core_clk``      1,732       true
 6 + 3L          ``tx_clk[L]``     155         inverted
 ==============  ================  ==========  =========
+
+After the clock trees are built, the flow stitches every chain again by
+clock leaf, so that the flops of one leaf follow each other and few hops
+between leaves need hold buffers. Each chain keeps its ports, and the leaf
+groups of its old first and last flops stay next to its input and its
+output. The order of the flops in a chain therefore differs from the
+synthesized netlist, so take it from the final netlist of the handoff.
 
 In the shift mode you hold ``scan_en`` at 1 and run every clock port at
 10 ns or slower. Every chain then shifts and every clock gate is open through
@@ -289,7 +319,7 @@ followpins, M7 straps land on the lanes' M6 supply pins, and an M8 and M9
 mesh spans the whole outline. Its supply pins are the M9 straps, 1.6 um
 wide over the whole height. The ``VDD`` straps stand at x = 10.24 + 15\ *k*
 um and the ``VSS`` straps at 2.74 + 15\ *k* um, 30 of each (top abstract
-from the handoff of the closing build).
+from the handoff of the leaf stitch build).
 
 Feed the block from a micro-bump array at a 30 um pitch in three rows,
 centered at y = 15.63, 45.63 and 75.63 um, the lowest over the bank strip.
@@ -306,20 +336,20 @@ to these pads within what is left of your own budget.
 ============  ===========  ===========================  =====================
 Rail          Share        Measured                     Run
 ============  ===========  ===========================  =====================
-Top VDD       2.5%         2.08% (14.5 mV), estimate    ``closing_signoff``
-Top VSS       2.5%         2.22% (15.5 mV), estimate    ``closing_signoff``
-Lane VDD      0.5%         0.39% (2.8 mV)               ``closing_signoff``
-Lane VSS      0.5%         0.42% (2.9 mV)               ``closing_signoff``
+Top VDD       2.5%         2.08% (14.6 mV), estimate    ``restitch_adopted``
+Top VSS       2.5%         2.22% (15.5 mV), estimate    ``restitch_adopted``
+Lane VDD      0.5%         0.44% (3.05 mV)              ``restitch_adopted``
+Lane VSS      0.5%         0.44% (3.11 mV)              ``restitch_adopted``
 ============  ===========  ===========================  =====================
 
-The worst drop of the top lies at a bank. The two levels add to 2.47% on VDD
-and 2.64% on VSS, against the 3% of each rail. The banks have a typical timing view only and no
+The worst drop of the top lies at a bank. The two levels add to 2.51% on VDD
+and 2.66% on VSS, against the 3% of each rail. The banks have a typical timing view only and no
 power view, so their power is what that view states plus the 4 mW for every
 bank that the limits add. The top's figures are therefore estimates.
 
-The same run gives 73.4 mW for the block at TT on the workload (estimate).
+The same run gives 73.5 mW for the block at TT on the workload (estimate).
 Of this, 54.7 mW is in the banks (22.7 mW from their view and 32 mW from the
-limits), 12.8 mW in the four lanes at the 3.19 mW of the lane's own run, and
+limits), 12.9 mW in the four lanes at the 3.21 mW of the lane's own run, and
 6.0 mW in the top's own cells. The bank current is counted twice, so the
 top's drop is pessimistic (run ``ir_levels``).
 
@@ -339,8 +369,8 @@ Views and corners
 ``build/handoff/stb_top/`` and ``build/handoff/stb_lane/``, and
 ``make handoff-check`` opens each of them and holds its pins and arcs to the
 netlist. Each folder has a README with its files, where they came from and
-their clock tree paths. On the closing build the handoff took 14 s and the
-check 11 s, and the check passed every view of both levels.
+their clock tree paths. On the leaf stitch build the check passed every
+view of both levels.
 
 ==========================  ===============================================
 File                        Content
@@ -368,27 +398,29 @@ Known misses
 
 The block is not signed off. The whole sign-off run of the lane passes, and
 that of the top is open on one item only, the first below (run
-``closing_signoff``). Both items stand in the sign-off's list of open items.
+``restitch_adopted``). Both items stand in the sign-off's list of open items.
 
 =================================  ===================================================
 Item                               Figure and run
 =================================  ===================================================
-M4 spacing at the banks' pin       334 markers of the 40 nm rule in 90 of 450
-edges                              windows (run ``closing_signoff``), 244 to 370
-                                   in each of 12 draws (run ``stb_top_drc_banks``).
-                                   Every marker lies between an M4 supply bar and a
-                                   pin of one bank's own abstract, which the
-                                   sign-off draws as metal, since the bank has no
-                                   layout. No routed metal of the top lies in such a
-                                   gap. The row is listed as a fault of the tool.
-                                   The draws so far covered 204 of the 450
-                                   windows.
+M4 spacing at the banks' pin       332 markers of the 40 nm rule in 90 of 450
+edges                              windows (run ``restitch_adopted``), 164 to 358
+                                   in each of 21 draws, the whole run and 20 seeds
+                                   (run ``restitch_build``). Every marker lies
+                                   between an M4 supply bar and a pin of one bank's
+                                   own abstract, which the sign-off draws as metal,
+                                   since the bank has no layout. Apart from each
+                                   pin's own access wire, no routed metal of the
+                                   top lies within 40 nm of a marker. The row is
+                                   listed as a fault of the tool. The draws so far
+                                   covered 388 of the 450 windows (run
+                                   ``restitch_build``).
 Top utilization at the start       31.0% against the planned 52%, since the banks
                                    stand in their drawn orientation (run
-                                   ``stb_top_floorplan``). The floorplan check
+                                   ``restitch_adopted``). The floorplan check
                                    prints it as open.
 =================================  ===================================================
 
 Note that neither item changes what you receive. Gate simulation passes on
 the synthesized and the final netlist, and equivalence ties the final
-netlist to the synthesized netlist and the RTL (run ``closing_signoff``).
+netlist to the synthesized netlist and the RTL (run ``restitch_adopted``).

@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 LANE_COMMON := flow/stb_lane/setup.tcl $(filter-out flow/lib/image.tcl,$(sort $(wildcard flow/lib/*.tcl))) flow/lane.mk
 
 .PHONY: floorplan-lane place-lane cts-lane grt-lane route-lane eco-lane gds-lane views-lane \
-	image-lane early-lane slack-lane signoff-lane check-stitch-faults
+	image-lane early-lane slack-lane signoff-lane check-stitch-faults check-eco-fault
 
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
 place-lane: $(LANE_BUILD)/place.odb
@@ -142,3 +142,8 @@ early-lane: $(LANE_BUILD)/place.def
 check-stitch-faults: $(LANE_BUILD)/cts.odb
 	PNR='$(PNR)' PLATFORM_DIR='$(LANE_PLATFORM)' LANE_NETLIST='$(LANE_NETLIST)' LANE_FUNC_SDC='$(LANE_FUNC_SDC)' \
 	  tests/scan/stitch_faults.sh $(LANE_BUILD)
+
+# Run the lane's ECO with an output that cannot meet setup, which must stop it
+check-eco-fault: $(LANE_BUILD)/route.odb
+	PNR='$(PNR)' PLATFORM_DIR='$(LANE_PLATFORM)' LANE_NETLIST='$(LANE_NETLIST)' LANE_FUNC_SDC='$(LANE_FUNC_SDC)' \
+	  tests/eco/eco_fault.sh $(LANE_BUILD)

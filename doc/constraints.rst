@@ -149,8 +149,9 @@ is. The specification's window (top sinks 290 to 340 ps, lane flops 330 to
 390 ps) lets the latest top sink switch up to 10 ps after the lane's earliest
 register, and some 40 ps after it with the hold derates. The lane therefore
 holds each of these outputs 20 ps past its mean arrival by its own repair
-(review findings DR-24 and DR-32), and the lane built with the bound keeps
-41.7 ps beyond it at FF (``prof_tick[162]``, run ``restitch_build``). The
+(review findings DR-24 and DR-32). With the bound, sign-off reads 31.9 ps of
+hold slack at FF on the worst of them (``prof_tick[162]``, run
+``restitch_adopted``). The
 top's repair against the lane's fast view and the flat timing check cover the
 same paths from the other side.
 

@@ -309,16 +309,13 @@ are listed as weaknesses in the README.
        20 ps after it, so a lane output with a 0 ps minimum output delay is
        protected only by the top's own hold repair against the lane's view.
      - minor
-     - Open as written. Hold across the boundary is covered by the top's
-       repair and by flat timing (FF hold +3.7 ps). A minimum output delay of
-       about -20 ps for the lane is the fix at the lane's level. The release
-       lane already meets it with 43.9 ps to spare at FF, and a lane rebuilt
-       with the bound costs 13 cells and no slack. The ready build of the
-       stitch carries the bound and keeps 41.7 ps beyond it at FF (run
-       ``restitch_build``); it waits for its drc cover, because a new lane
-       layout moves the top's too.
-     - Flat timing at FF, the top's sign-off run, the lane output report and
-       the trial lane (run ``lane_output_hold``).
+     - Fixed. The lane's core outputs have a minimum output delay of -20 ps
+       in both modes, and the sign-off port budget with them. Sign-off reads
+       31.9 ps of hold slack at FF on the worst of them, and flat hold at FF
+       is +7.1 ps (run ``restitch_adopted``). Release 1.0 has the 0 ps bound and met -20 ps
+       with 43.9 ps to spare (run ``lane_output_hold``).
+     - Flat timing at FF, the lane's sign-off run and the lane output report
+       (runs ``lane_output_hold`` and ``restitch_adopted``).
 
 Stitch change
 -------------
@@ -331,7 +328,10 @@ its sign-off run and copies of its databases (run ``restitch_review``). The
 build failed its own sign-off. A second trial (run ``restitch_trial2``) took
 up the fixes; both are recorded in *Scan chains stitched again by clock leaf
 (trial)*, section Second trial. Only the padding removal was taken into the
-flow (DR-21). Rows that hold for the release too say so.
+flow (DR-21) at first. A third build with the fixes of this review (run
+``restitch_build``) passed its sign-off and is the flow since run
+``restitch_adopted``, which also fixed DR-29, DR-31 and DR-33. Rows that hold
+for release 1.0 too say so.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +349,12 @@ flow (DR-21). Rows that hold for the release too say so.
        and flat timing failed the functional mode at SS by 24.3 ps in all
        four lanes, while the top's own check read +8.4 ps.
      - major
-     - In the trial: the group of the old first flop opens the chain and the
-       group of the old last flop closes it. The head is then the release's
-       ``u_input.index_q[0]``. Not in the flow.
-     - Flat timing of ``restitch_bound200`` (the failure) and of
-       ``restitch_trial2``: the head is back, but the path still fails by
-       5.7 ps (DR-28).
+     - Fixed. The group of the old first flop opens the chain and the group
+       of the old last flop closes it, so the head is the release's
+       ``u_input.index_q[0]``.
+     - Flat timing of ``restitch_bound200`` (the failure), of
+       ``restitch_trial2`` (the head is back, but the path still fails by
+       5.7 ps, DR-28) and of ``restitch_adopted`` (+30.7 ps).
    * - DR-26
      - A 200 ps bound on the lane's ``tx_rst_n`` path moved 17,466 of the
        lane's 17,472 placed instances. It put each reset synchronizer's first
@@ -378,10 +378,10 @@ flow (DR-21). Rows that hold for the release too say so.
        for the release: arc 110.9 ps, top slack +16.7 ps. A lane whose reset
        net took M3 gave 128.1 ps, and the top missed by 2.5 ps.
      - minor
-     - Open in the release, which meets the check; flat timing holds the
-       800 ps from the port with about 700 ps to spare. The ready build
-       drives the path from a ``BUFx6f`` and says so in the budget text
-       (arc 55.3 ps, run ``restitch_build``); it waits for its drc cover.
+     - Fixed. The lane drives the path from a ``BUFx6f`` port buffer, and
+       the budget text says that the top's check ends on the view's arc
+       (arc 55.3 ps, run ``restitch_adopted``). Flat timing holds the
+       800 ps from the port with about 700 ps to spare.
      - Top sign-off ``slack`` (release), first trial (*Scan chains stitched
        again by clock leaf (trial)*, section Failures), ``restitch_trial2``.
    * - DR-28
@@ -392,21 +392,22 @@ flow (DR-21). Rows that hold for the release too say so.
        hold buffers in the lane; the trial lane put 12 there, and the path
        failed by 5.7 ps. The lane alone kept 48.6 ps of hold on it at FF.
      - minor
-     - Open in the release, which passes. The ready build's ECO takes the
-       core scan inputs' spare hold buffers off down to 10 ps of hold (4
-       buffers), and flat functional setup at SS is +30.7 ps (run
-       ``restitch_build``); it waits for its drc cover.
+     - Fixed. The lane's ECO takes the core scan inputs' spare hold buffers
+       off down to 10 ps of hold (4 buffers) before it repairs hold again,
+       and flat functional setup at SS is +30.7 ps (run
+       ``restitch_adopted``).
      - Flat timing of the release, of ``restitch_trial2`` and of
-       ``restitch_build``.
+       ``restitch_adopted``.
    * - DR-29
      - The stitch moves any functional load on a chain's output port net to
        the new chain end without a word: a load moved there on a copy of the
        lane's database ended on ``g_entry[2].word[17]``, and the chain check
        still passed. No port net of the trial's builds carries such a load.
      - minor
-     - Open in the trial's code: move the other loads onto the old last
-       flop's net, or stop with an error. Not in the flow.
-     - Run ``restitch_review`` (a copy of the lane's placed database).
+     - Fixed. The stitch stops with an error when a chain's output port
+       feeds anything but the port.
+     - ``make check-stitch-faults``: a load moved onto ``scan_out[0]`` stops
+       the stitch (run ``restitch_adopted``).
    * - DR-30
      - No project check read the chains that ship: the floorplan check ran on
        the placed layouts, and its DEF reader took the routed wiring's points
@@ -424,8 +425,14 @@ flow (DR-21). Rows that hold for the release too say so.
        ``restitch_bound200``). Only the clock targets script at sign-off saw
        it. Holds for the release flow.
      - minor
-     - Open. The release target is 306.6 ps and its sinks reach 327.2 ps.
-     - Clock targets script in every ``make signoff``.
+     - Fixed. The stage stops when a padded branch ends past the top sinks'
+       340 ps (specification, section Clock trees and latency budget). The
+       latest branch of the final layout ends there at 320.9 ps, and sign-off
+       reads the top's sinks at 329.7 ps.
+     - The stage's fault test (``make check-stage-faults``): with a
+       ``core_clk`` source latency of 60 ps the stage stops at 380.9 ps (run
+       ``restitch_adopted``). Clock targets script in every ``make
+       signoff``.
    * - DR-32
      - *Timing constraints*, lane outputs, said that the latest top sink
        switches about 10 ps before the lane's earliest register at SS; the
@@ -442,5 +449,13 @@ flow (DR-21). Rows that hold for the release too say so.
        check after its repair that the 15 ps margin was reached; the chain
        wiring grew from 5,094 to 13,781 um in lane chains 0 and 1.
      - note
-     - Open in the trial's code.
-     - Run ``restitch_review``.
+     - Fixed for the first two. The stitch never removes a cell marked
+       don't-touch and stops instead, so on a repaired database it stops at
+       the ``scan_in[1]`` input buffer. The ECO reports its final worst setup
+       against the 15 ps margin (9.8 ps in the final layout, sign-off +6.2 ps)
+       and stops on negative setup or hold. The longer chain wiring is
+       accepted: the chains pass shift timing at SS and FF and the scan shift
+       simulation, and global routing has no overflow.
+     - ``make check-stitch-faults`` (a marked output buffer and the repaired
+       database both stop the stitch) and the ECO log of
+       ``restitch_adopted``.

@@ -104,6 +104,10 @@ module lane_pair (
 
   lane_reset_rules u_reset_rules (.*);
 
+`ifdef TRACE_WORDS
+  lane_reset_trace u_reset_trace (.*);
+`endif
+
 `ifdef PIPE_HELPERS
   // Keep the valid bits and the input stage of both lanes together
   always_comb begin

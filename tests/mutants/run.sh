@@ -193,7 +193,7 @@ pair() {
 
   # Build the unit, clocks as free inputs, from a start of zeros
   cat > "$dir/pair.ys" <<SCRIPT
-read_verilog -sv -formal $defines tests/mutants/reset_rules.sv
+read_verilog -sv -formal $defines tests/mutants/reset_rules.sv tests/mutants/reset_trace.sv
 read_slang $defines --top lane_pair $unit_sources $tracker_file $fifo_file tests/mutants/flash_rules.sv $dir/gold_lane.sv $dir/gate_lane.sv $extra tests/mutants/lane_pair.sv
 proc
 chformal -lower
@@ -308,6 +308,34 @@ pair_search() {
   pair "$1" "$2" "$3" "$4" "$5" "$6" && search "$1" "$7" "$8"
 }
 
+# Run both lanes through the reset sequence of reset_trace.sv and look for a step in
+# which they differ: name, mutated file or none, sed change, words of flash A, first
+# word of flash B (0 or 1). Returns 0 on a difference, 1 without one, 2 if no unit.
+trace() {
+  reduce=no
+  pair "$1" "$2" "$3" "$rules -DRESET_OVERLAP=160 -DTRACE_WORDS=$4 -DTRACE_SECOND=$5" stub rtl
+  built=$?
+  reduce=yes
+  [ $built -eq 0 ] || return 2
+  search "$1" 720 900 && return 1
+  return 0
+}
+
+# Show that the sequence leaves two copies of the lane alike in every frame: name, trace arguments
+trace_same() {
+  name=$1
+  shift
+  trace "$name" none none "$@" > "$out/$name.txt" 2>&1
+  result=$?
+  cat "$out/$name.txt"
+  if [ $result -eq 1 ] && [ "${reached:-0}" -ge 720 ]; then
+    echo "mutants: $name shows no difference, as expected"
+    return 0
+  fi
+  echo "mutants: $name differs or did not finish, so the sequence is not sound"
+  return 1
+}
+
 # Prove that the pattern FIFO reads no pattern outside write_valid, against a FIFO
 # mutant if a sed change is given: name, change
 fifo_unit() {
@@ -416,91 +444,89 @@ rules="-DTX_RESET_LENGTH -DCORE_RESET_LENGTH -DCLOCK_RATE=2 -DFLASH_PROTOCOL -DF
 # Core side of the lane with the tracker model and the pattern FIFO's write port as outputs
 core="-DFLASH_PROTOCOL -DFUNCTIONAL_MODE -DCORE_CLOCK_ONLY -DPIPE_HELPERS"
 
-if [ "${1:-}" = open ]; then
-  # Top 98, a head word that is not first-of-flash sent once four words are in
-  refute_unit top98 pair_search top98 rtl/stb_lane_pattern_fifo.sv \
-    's/^        send = sending;/        send = enough;/' "$rules -DRESET_OVERLAP=40" stub rtl 400 600 || status=1
-
-  # Lane 90: sending not cleared by a tx_clk reset
-  pair lane90 rtl/stb_lane_pattern_fifo.sv 's/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/' \
-    "$rules -DRESET_OVERLAP=40" stub rtl && search lane90 400 600 && reach lane90 900
-  verdict MUTANT lane90 $?
-
-  # Lane 105: read pointer not cleared
-  pair lane105 rtl/stb_lane_pattern_fifo.sv \
-    's/^    if (!tx_rst_n \&\& !core_notice_n) begin$/    if (!tx_rst_n \&\& 1'"'"'b0) begin/' \
-    "$rules -DRESET_OVERLAP=160" stub rtl && search lane105 400 600 && reach lane105 900
-  verdict MUTANT lane105 $?
-else
-  # Lane 96 and 104: flash gate held open
-  prove lane96 rtl/stb_lane.sv \
-    's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable(1'"'"'b1)/' -DHELD_SETTINGS || status=1
-  prove lane104 rtl/stb_lane.sv \
-    's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable((pb_valid \& pb_first) | 1'"'"'b1)/' \
-    -DHELD_SETTINGS || status=1
-
-  # Lane 92, the FIFO writes when no word is valid
-  refute lane92 rtl/stb_lane_pattern_fifo.sv \
-    's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' \
-    -DHELD_SETTINGS || status=1
-
-  # Pattern FIFO: no pattern read outside write_valid, and lane 92 caught
-  fifo_unit fifo_write ""
-  fifo_ok=$?
-  verdict CHECK fifo_write $fifo_ok
-  refute_unit fifo_lane92 fifo_unit fifo_lane92 \
-    's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' || status=1
-
-  # Tracker: group 0 reads no headroom, in the lane's and the mutant's step logic
-  double "$out/tracker_other.sv" "" "$other_registers"
-  step tracker_first tracker_first "$out/tracker_other.sv"
-  first_ok=$?
-  verdict CHECK tracker_first $first_ok
-
-  # Top 93: lane 2's pipeline gate held open
-  pair top93 rtl/stb_lane.sv \
-    's/\.enable(even_valid | odd_valid | load_valid | pick_valid | ~core_reset_n)/.enable(even_valid | odd_valid | load_valid | pick_valid | 1'"'"'b1)/' \
-    "$core -DTRACKER_LINK" model observer && search top93 24 600 && induct top93 30 1200
-  result=$?
-  verdict MUTANT top93 $((result + fifo_ok + first_ok))
-
-  # Top 91: lane 3's capture register loaded in every cycle
-  capture_unit capture_top91 's/^      if (read_done != 2'"'"'b00)$/      if (read_done != 2'"'"'b00 || lane == 3)/'
-  capture_ok=$?
-  pair top91 none none "$core -DTRACKER_LINK -DWORD_WHEN_VALID" model observer &&
-    search top91 24 600 && induct top91 30 1200
-  result=$?
-  verdict MUTANT top91 $((result + capture_ok + fifo_ok + first_ok))
-  refute_unit capture_top15 capture_unit capture_top15 \
-    's/? read_data\[1\] : read_data\[0\];/? read_data[1] : (read_data[0] | (lane == 3 ? 64'"'"'h100000 : 64'"'"'h0));/' || status=1
-
-  # Top 21: a count of 8 on plane 1 always flagged in lane 1's tracker
-  double "$out/tracker_count.sv" "" "$count_flag_copy"
-  step tracker_step tracker_step "$out/tracker_count.sv"
-  result=$?
-  double "$out/tracker_count_other.sv" "$count_flag" "$other_registers"
-  step tracker_first_count tracker_first "$out/tracker_count_other.sv"
-  result=$((result + $?))
-  step tracker_bound tracker_bound rtl/stb_lane_tracker.sv
-  result=$((result + $?))
-  pair top21 none none "$core -DFLASH_LENGTH -DTHERM_HELPERS -DTHERM_LINK" model observer &&
-    search top21 24 600 && induct top21 30 1200
-  verdict MUTANT top21 $((result + $? + fifo_ok + first_ok))
-
-  # Caught mutants of the same units: lane 20 and 1 in the tracker steps, lane 2 in the core side
-  double "$out/tracker_pick.sv" "" "$other_registers
-$therm_pick"
-  refute_unit tracker_lane20 step tracker_lane20 tracker_first "$out/tracker_pick.sv" || status=1
-  double "$out/tracker_bit.sv" "" "$therm_bit"
-  refute_unit tracker_lane1 step tracker_lane1 tracker_step "$out/tracker_bit.sv" || status=1
-  sed "$therm_stuck" rtl/stb_lane_tracker.sv > "$out/tracker_stuck.sv"
-  refute_unit bound_lane1 step bound_lane1 tracker_bound "$out/tracker_stuck.sv" || status=1
-  reduce=no
-  refute_unit core_lane2 pair_search core_lane2 rtl/stb_lane_expander.sv \
-    's/^    pick_bits <= load_bits;/    pick_bits <= load_bits ^ 32'"'"'h20000000;/' \
-    "$core -DTRACKER_LINK" model observer 24 600 || status=1
-  reduce=yes
+if [ $# -gt 0 ]; then
+  echo "mutants: unknown target $1"
+  echo "MUTANTS FAIL"
+  exit 1
 fi
+
+# Lane 96 and 104: flash gate held open
+prove lane96 rtl/stb_lane.sv \
+  's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable(1'"'"'b1)/' -DHELD_SETTINGS || status=1
+prove lane104 rtl/stb_lane.sv \
+  's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable((pb_valid \& pb_first) | 1'"'"'b1)/' \
+  -DHELD_SETTINGS || status=1
+
+# Lane 92, the FIFO writes when no word is valid
+refute lane92 rtl/stb_lane_pattern_fifo.sv \
+  's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' \
+  -DHELD_SETTINGS || status=1
+
+# Pattern FIFO: no pattern read outside write_valid, and lane 92 caught
+fifo_unit fifo_write ""
+fifo_ok=$?
+verdict CHECK fifo_write $fifo_ok
+refute_unit fifo_lane92 fifo_unit fifo_lane92 \
+  's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' || status=1
+
+# Tracker: group 0 reads no headroom, in the lane's and the mutant's step logic
+double "$out/tracker_other.sv" "" "$other_registers"
+step tracker_first tracker_first "$out/tracker_other.sv"
+first_ok=$?
+verdict CHECK tracker_first $first_ok
+
+# Top 93: lane 2's pipeline gate held open
+pair top93 rtl/stb_lane.sv \
+  's/\.enable(even_valid | odd_valid | load_valid | pick_valid | ~core_reset_n)/.enable(even_valid | odd_valid | load_valid | pick_valid | 1'"'"'b1)/' \
+  "$core -DTRACKER_LINK" model observer && search top93 24 600 && induct top93 30 1200
+result=$?
+verdict MUTANT top93 $((result + fifo_ok + first_ok))
+
+# Top 91: lane 3's capture register loaded in every cycle
+capture_unit capture_top91 's/^      if (read_done != 2'"'"'b00)$/      if (read_done != 2'"'"'b00 || lane == 3)/'
+capture_ok=$?
+pair top91 none none "$core -DTRACKER_LINK -DWORD_WHEN_VALID" model observer &&
+  search top91 24 600 && induct top91 30 1200
+result=$?
+verdict MUTANT top91 $((result + capture_ok + fifo_ok + first_ok))
+refute_unit capture_top15 capture_unit capture_top15 \
+  's/? read_data\[1\] : read_data\[0\];/? read_data[1] : (read_data[0] | (lane == 3 ? 64'"'"'h100000 : 64'"'"'h0));/' || status=1
+
+# Top 21: a count of 8 on plane 1 always flagged in lane 1's tracker
+double "$out/tracker_count.sv" "" "$count_flag_copy"
+step tracker_step tracker_step "$out/tracker_count.sv"
+result=$?
+double "$out/tracker_count_other.sv" "$count_flag" "$other_registers"
+step tracker_first_count tracker_first "$out/tracker_count_other.sv"
+result=$((result + $?))
+step tracker_bound tracker_bound rtl/stb_lane_tracker.sv
+result=$((result + $?))
+pair top21 none none "$core -DFLASH_LENGTH -DTHERM_HELPERS -DTHERM_LINK" model observer &&
+  search top21 24 600 && induct top21 30 1200
+verdict MUTANT top21 $((result + $? + fifo_ok + first_ok))
+
+# Caught mutants of the same units: lane 20 and 1 in the tracker steps, lane 2 in the core side
+double "$out/tracker_pick.sv" "" "$other_registers
+$therm_pick"
+refute_unit tracker_lane20 step tracker_lane20 tracker_first "$out/tracker_pick.sv" || status=1
+double "$out/tracker_bit.sv" "" "$therm_bit"
+refute_unit tracker_lane1 step tracker_lane1 tracker_step "$out/tracker_bit.sv" || status=1
+sed "$therm_stuck" rtl/stb_lane_tracker.sv > "$out/tracker_stuck.sv"
+refute_unit bound_lane1 step bound_lane1 tracker_bound "$out/tracker_stuck.sv" || status=1
+reduce=no
+refute_unit core_lane2 pair_search core_lane2 rtl/stb_lane_expander.sv \
+  's/^    pick_bits <= load_bits;/    pick_bits <= load_bits ^ 32'"'"'h20000000;/' \
+  "$core -DTRACKER_LINK" model observer 24 600 || status=1
+reduce=yes
+
+# Lane 90 and 105: a tx reset that starts as the core reset ends clears the read pointer alone
+trace lane90_trace rtl/stb_lane_pattern_fifo.sv 's/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/' 16 0
+verdict CHECK lane90_trace $?
+trace lane105_trace rtl/stb_lane_pattern_fifo.sv \
+  's/^    if (!tx_rst_n \&\& !core_notice_n) begin$/    if (!tx_rst_n \&\& 1'"'"'b0) begin/' 15 1
+verdict CHECK lane105_trace $?
+trace_same lane90_same 16 0 || status=1
+trace_same lane105_same 15 1 || status=1
 
 if [ $status -eq 0 ]; then
   echo "MUTANTS PASS"

@@ -404,17 +404,16 @@ that of the top is open on one item only, the first below (run
 Item                               Figure and run
 =================================  ===================================================
 M4 spacing at the banks' pin       332 markers of the 40 nm rule in 90 of 450
-edges                              windows (run ``restitch_adopted``), 164 to 358
-                                   in each of 21 draws, the whole run and 20 seeds
-                                   (run ``restitch_build``). Every marker lies
+edges                              windows of the whole run, and 164 to 374 in
+                                   each of 40 draws, the whole run and 39 seeds,
+                                   which check all 450 windows (run
+                                   ``restitch_adopted``). Every marker lies
                                    between an M4 supply bar and a pin of one bank's
                                    own abstract, which the sign-off draws as metal,
                                    since the bank has no layout. Apart from each
                                    pin's own access wire, no routed metal of the
                                    top lies within 40 nm of a marker. The row is
-                                   listed as a fault of the tool. The draws so far
-                                   covered 388 of the 450 windows (run
-                                   ``restitch_build``).
+                                   listed as a fault of the tool.
 Top utilization at the start       31.0% against the planned 52%, since the banks
                                    stand in their drawn orientation (run
                                    ``restitch_adopted``). The floorplan check

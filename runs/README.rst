@@ -55,6 +55,10 @@ Top, its drc windows       sign-off   -         -         -         -          3
 Top, no lane pin padding   CTS        -         -         -         -          -      -           ``dr21_removal``
 Lane, drc seed 14          sign-off   -         -         -         -          0      -           ``stb_top_drc_banks``
 Top, drc row again         sign-off   -         -         -         -          334    -           ``stb_top_drc_banks``
+Lane, leaf stitch in flow  sign-off   +6.2      0         +6.9      -          0      2,756       ``restitch_adopted``
+Top, leaf stitch in flow   sign-off   +31.4     0         +5.0      -          332    2,720       ``restitch_adopted``
+Top, its 450 drc windows   sign-off   -         -         -         -          374    -           ``restitch_adopted``
+Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``restitch_adopted``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
@@ -62,6 +66,7 @@ standard-cell areas. The lane row lists routing cells over capacity from a
 trial global route in place of an overflow figure. Hold after the clock tree
 is the worst over the corners loaded; the sign-off rows give the fast
 corner. The top's DRC markers (350 on an earlier layout, 190 to 398 a draw
-on the final one, the most in the row) are M4 spacing at the banks' own pin edges.
-The trial rows are builds that the release does not use.
+on the release layout, 164 to 374 on the leaf stitch layout, the most in the
+row) are M4 spacing at the banks' own pin edges. The trial rows are builds
+that the flow does not use.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -5,9 +5,9 @@ Run ``restitch_build`` is the third build of the stitch by clock leaf, with
 the fixes that the second trial and the design review asked for. It passes
 every check of ``make signoff`` except the figures that ``runs/signoff.csv``
 records for the release, and the top's ``drc`` row, which is the ``tool:``
-row of the release. It is not yet the release flow: a new top layout needs
-its own drc window cover, and this session's draws covered only part of it
-(section Drc windows). The four changes and the recorded figures are kept as
+row of the release. It was kept out of the flow until its new top layout had its
+own drc window cover (section Drc windows), and is the flow since run
+``restitch_adopted``. The four changes and the recorded figures are kept as
 five commits in ``runs/restitch_build.patch``, written by ``git
 format-patch`` on a branch of commit ``920354d`` (``git am
 runs/restitch_build.patch`` applies them):
@@ -109,8 +109,9 @@ Over the whole run and 20 seeds (424, 425, 101, 267, 330, 294, 135, 238, 72,
     drc_windows: union 388 of 450 windows
     DRC WINDOWS OPEN: 62 windows not covered
 
-The 62 windows still unchecked are listed in its output and are the
-complement of ``runs/stb_top_drc_windows_restitch.txt``. Every run's only
+The 62 windows still unchecked were listed in its output. Run
+``restitch_adopted`` checked them, and ``runs/stb_top_drc_windows_restitch.txt``
+now holds all 450 windows. Every run's only
 judged rule was M4.S.2. ``tests/drc/run.sh`` placed the markers of the whole
 run and all 20 seeds (164 to 358 a run): in every run each marker lies
 between two shapes of one bank's abstract, on the pin's own access wire, with
@@ -122,6 +123,9 @@ above (62 not covered).
 
 To take it into the flow
 ------------------------
+
+These steps were taken in run ``restitch_adopted`` (*Stitch by clock leaf,
+taken into the flow*), which rebuilt both layouts byte for byte.
 
 1. ``git am runs/restitch_build.patch`` on the landing commit, then ``make
    signoff``, which must rebuild lane ``decba11188e6`` and top

@@ -127,20 +127,27 @@ def main():
         raise SystemExit(f"bad_inputs: {args.run} has no {args.rule} marker")
     os.makedirs(args.out, exist_ok=True)
 
-    # Take the pin edge of the first pair, the larger x for a pin on the east side
-    first = max(markers[:2], key=lambda marker: marker[0])
+    # Take the first pair whose pin has an access wire, at its pin edge: the
+    # larger x for a pin on the east side. A pin that the router reached
+    # straight from above has none.
+    layout = bank_markers.read_layout(args.def_path, args.lef)
+    layers = bank_markers.metal_layers(layout, args.rule.split(".")[0])
+    wires = []
+    for index in range(0, len(markers), 2):
+        first = max(markers[index:index + 2], key=lambda marker: marker[0])
+        edge = db.DBox(first[0], first[1], first[2], first[3])
+        wires = [shape for shape in bank_markers.shapes_near(layout, layers, edge, 0.001, set(args.bank))
+                 if shape[1] == "top" and shape[2].startswith("wire ")]
+        if wires:
+            break
+    if not wires:
+        raise SystemExit("bad_inputs: no marker lies at a pin with an access wire")
+    print(f"bad_inputs: marker pair {index // 2 + 1} of the run, at ({first[0]:.3f}, {first[1]:.3f}) um")
     bad_def = os.path.join(args.out, "foreign_wire.def")
     foreign_wire(args.def_path, bad_def, first, 1000, 0.024, 0.048)
     judged_by(args.run, os.path.join(args.out, "foreign_wire"), bad_def)
 
-    # Move the first pair onto the far end of the pin's access wire
-    layout = bank_markers.read_layout(args.def_path, args.lef)
-    layers = bank_markers.metal_layers(layout, args.rule.split(".")[0])
-    edge = db.DBox(first[0], first[1], first[2], first[3])
-    wires = [shape for shape in bank_markers.shapes_near(layout, layers, edge, 0.001, set(args.bank))
-             if shape[1] == "top" and shape[2].startswith("wire ")]
-    if not wires:
-        raise SystemExit("bad_inputs: the first marker has no access wire")
+    # Move that pair onto the far end of the pin's access wire
     box = wires[0][0]
     far = box.right if abs(box.left - first[0]) < abs(box.right - first[0]) else box.left
     print(f"bad_inputs: {wires[0][2]} runs from {box.left:.3f} to {box.right:.3f} um")

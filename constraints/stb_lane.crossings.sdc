@@ -12,7 +12,7 @@ if {![info exists lane_prefix]} {
 
 # Find the first stages and the pattern words
 set tx_reset_stages [get_pins "${lane_prefix}u_tx_reset_sync.stage1*/D ${lane_prefix}u_tx_notice_sync.stage1*/D"]
-set core_notice_stage [get_pins ${lane_prefix}u_core_notice_sync.stage1*/D]
+set clear_notice_stage [get_pins ${lane_prefix}u_pattern_fifo.u_clear_sync.stage1*/D]
 set write_pointer_stage [get_pins ${lane_prefix}u_pattern_fifo.u_write_sync.stage1*/D]
 set read_pointer_stage [get_pins ${lane_prefix}u_pattern_fifo.u_read_sync.stage1*/D]
 set pattern_words [get_cells ${lane_prefix}u_pattern_fifo.g_entry*.word*]
@@ -23,11 +23,12 @@ set_max_delay -ignore_clock_latency $lane_tx_reset_bound -from $lane_tx_reset -t
 # Drop hold on the same paths, because the synchronizers absorb any arrival
 set_false_path -hold -from $lane_tx_reset -to $tx_reset_stages
 
-# Bound the core reset notice into the tx domain. It crosses as a level
-# through a two-flop synchronizer, so only its delay matters.
-set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_notice_stage
+# Bound the pattern FIFO's clear notice into the tx domain. It crosses as a
+# level through a two-flop synchronizer and stands two cycles before and after
+# the write pointer clear, so only its delay matters.
+set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $clear_notice_stage
 # Drop hold on the same path, because the synchronizer absorbs any arrival
-set_false_path -hold -from [get_clocks core_clk] -to $core_notice_stage
+set_false_path -hold -from [get_clocks core_clk] -to $clear_notice_stage
 
 # Bound the pattern FIFO write pointer into the tx domain. Every bit of the
 # Gray code must reach the first stage within a period less the launch skew.

@@ -5,7 +5,7 @@ set core_reset_stage [get_pins u_reset_control.u_core_sync.stage1*/D]
 set rast_reset_stage [get_pins u_reset_control.u_rast_sync.stage1*/D]
 set ctl_reset_stage [get_pins u_reset_control.u_ctl_sync.stage1*/D]
 set core_notice_stage [get_pins u_reset_control.u_core_notice.stage1*/D]
-set rast_notice_stage [get_pins u_reset_control.u_rast_notice.stage1*/D]
+set intake_clear_stage [get_pins u_intake_fifo.u_clear_sync.stage1*/D]
 set ctl_notice_stage [get_pins u_reset_control.u_ctl_notice.stage1*/D]
 set intake_write_stage [get_pins u_intake_fifo.u_write_sync.stage1*/D]
 set intake_read_stage [get_pins u_intake_fifo.u_read_sync.stage1*/D]
@@ -39,10 +39,11 @@ set_false_path -hold -to [get_pins u_lane*/tx_rst_n]
 set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_notice_stage
 # Drop hold on the same path
 set_false_path -hold -from [get_clocks core_clk] -to $core_notice_stage
-# Bound the rast_clk reset notice into the core domain likewise
-set_max_delay -ignore_clock_latency 800 -from [get_clocks rast_clk] -to $rast_notice_stage
+# Bound the intake FIFO's clear notice into the core domain likewise. It
+# stands two rast_clk cycles before and after the write pointer clear.
+set_max_delay -ignore_clock_latency 800 -from [get_clocks rast_clk] -to $intake_clear_stage
 # Drop hold on the same path
-set_false_path -hold -from [get_clocks rast_clk] -to $rast_notice_stage
+set_false_path -hold -from [get_clocks rast_clk] -to $intake_clear_stage
 # Bound the ctl_clk reset notice into the core domain likewise
 set_max_delay -ignore_clock_latency 800 -from [get_clocks ctl_clk] -to $ctl_notice_stage
 # Drop hold on the same path

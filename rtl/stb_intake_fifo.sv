@@ -6,7 +6,6 @@ module stb_intake_fifo (
   input  logic         core_reset_notice,
   input  logic         core_clk,
   input  logic         core_reset_n,
-  input  logic         rast_reset_notice,
   input  logic         scan_en,
   input  logic [255:0] dose_data,
   input  logic         dose_valid,
@@ -31,15 +30,31 @@ module stb_intake_fifo (
   logic [2:0] write_next;
   logic [2:0] read_next;
 
-  // Compute full straight from the synchronizer output
+  // Clear the write pointer only when both sides are in reset. The clear comes
+  // two cycles after the request, and the notice to the read side stands from
+  // the request until two cycles after the last clear, so that the read side
+  // sees the notice before and after the pointer it follows changes.
+  logic       clear_request;
+  logic [2:0] clear_delay;
+  logic       clear_notice_n;
+
+  assign clear_request = !rast_reset_n && core_reset_notice;
+
+  always_ff @(posedge rast_clk) begin
+    clear_delay <= {clear_delay[1:0], clear_request};
+    clear_notice_n <= !(clear_request || clear_delay != 3'd0);
+  end
+
+  // Compute full straight from the synchronizer output, and accept nothing
+  // while a clear is under way
   assign full = write_gray == {~read_gray_synced[2:1], read_gray_synced[0]};
-  assign dose_ready = !full && rast_reset_n && !core_reset_notice;
+  assign dose_ready = !full && rast_reset_n && !core_reset_notice && clear_notice_n;
   assign accept = dose_valid && dose_ready;
   assign write_next = write_binary + 3'd1;
 
-  // Advance the write pointer, cleared only with both sides in reset
+  // Advance the write pointer
   always_ff @(posedge rast_clk) begin
-    if (!rast_reset_n && core_reset_notice) begin
+    if (clear_delay[1]) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (accept) begin
@@ -58,7 +73,7 @@ module stb_intake_fifo (
 
   // Mark the first transfer of a flash, cleared with the pointers
   always_ff @(posedge rast_clk) begin
-    if (!rast_reset_n && core_reset_notice)
+    if (clear_delay[1])
       first_bits <= '0;
     else if (accept)
       first_bits[write_binary[1:0]] <= transfer_count == 7'd0;
@@ -82,7 +97,10 @@ module stb_intake_fifo (
     );
   end
 
-  // Cross the pointers
+  // Cross the pointers and the clear notice
+  logic       following_n;
+  logic [2:0] write_binary_synced;
+
   stb_sync #(.WIDTH(3)) u_read_sync (
     .clk(rast_clk),
     .d(read_gray),
@@ -95,15 +113,28 @@ module stb_intake_fifo (
     .q(write_gray_synced)
   );
 
-  // Read the head entry as soon as its pointer arrives
-  assign entry_valid = read_gray != write_gray_synced;
+  stb_sync u_clear_sync (
+    .clk(core_clk),
+    .d(clear_notice_n),
+    .q(following_n)
+  );
+
+  assign write_binary_synced = {write_gray_synced[2],
+                                ^write_gray_synced[2:1],
+                                ^write_gray_synced[2:0]};
+
+  // Read the head entry as soon as its pointer arrives, and none while
+  // following a write pointer clear
+  assign entry_valid = following_n && read_gray != write_gray_synced;
   assign entry_first = first_bits[read_binary[1:0]];
   assign read_next = read_binary + 3'd1;
 
+  // Never clear the read pointer alone: take the write pointer while the write
+  // side clears it, so both pointers agree in any order of the two resets
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n && rast_reset_notice) begin
-      read_binary <= '0;
-      read_gray <= '0;
+    if (!following_n) begin
+      read_binary <= write_binary_synced;
+      read_gray <= write_gray_synced;
     end else if (entry_take) begin
       read_binary <= read_next;
       read_gray <= read_next ^ (read_next >> 1);

@@ -29,10 +29,9 @@ module stb_lane #(
   always_ff @(posedge core_clk)
     core_reset_n <= core_rst_n;
 
-  // Synchronize the tx reset, and tell each side of the other's reset
+  // Synchronize the tx reset, and tell the core side of it
   logic tx_reset_n;
   logic tx_notice_n;
-  logic core_notice_n;
 
   stb_reset_sync u_tx_reset_sync (
     .clk(tx_clk),
@@ -44,12 +43,6 @@ module stb_lane #(
     .clk(core_clk),
     .d(tx_rst_n),
     .q(tx_notice_n)
-  );
-
-  stb_sync u_core_notice_sync (
-    .clk(tx_clk),
-    .d(core_reset_n),
-    .q(core_notice_n)
   );
 
   // Track valid groups on the free-running clock
@@ -207,7 +200,6 @@ module stb_lane #(
     .drop_pulse(lane_status),
     .tx_clk(tx_clk),
     .tx_rst_n(tx_reset_n),
-    .core_notice_n(core_notice_n),
     .pat_data(pat_data),
     .pat_valid(pat_valid),
     .pat_first(pat_first)

@@ -13,7 +13,6 @@ module stb_lane_pattern_fifo (
   output logic         drop_pulse,
   input  logic         tx_clk,
   input  logic         tx_rst_n,
-  input  logic         core_notice_n,
   output logic [127:0] pat_data,
   output logic         pat_valid,
   output logic         pat_first
@@ -41,13 +40,25 @@ module stb_lane_pattern_fifo (
   assign dropped = write_valid & (full | ~tx_notice_n | (dropping & ~write_first));
   assign written = write_valid & ~dropped;
 
-  // Clear the write pointer only when both sides are in reset
+  // Clear the write pointer only when both sides are in reset. The clear comes
+  // two cycles after the request, and the notice to the read side stands from
+  // the request until two cycles after the last clear, so that the read side
+  // sees the notice before and after the pointer it follows changes.
+  logic       clear_request;
+  logic [2:0] clear_delay;
+  logic       clear_notice_n;
   logic [4:0] write_next;
 
+  assign clear_request = !core_rst_n && !tx_notice_n;
   assign write_next = write_ptr + 5'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n && !tx_notice_n) begin
+    clear_delay <= {clear_delay[1:0], clear_request};
+    clear_notice_n <= !(clear_request || clear_delay != 3'd0);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear_delay[1]) begin
       write_ptr <= '0;
       write_gray <= '0;
     end else if (written) begin
@@ -89,15 +100,22 @@ module stb_lane_pattern_fifo (
     assign entry[i] = word;
   end
 
-  // Bring the write pointer into the tx domain
+  // Bring the write pointer and the clear notice into the tx domain
   logic [4:0] write_gray_tx;
   logic [4:0] write_ptr_tx;
   logic [4:0] read_ptr;
+  logic       following_n;
 
   stb_sync #(.WIDTH(5)) u_write_sync (
     .clk(tx_clk),
     .d(write_gray),
     .q(write_gray_tx)
+  );
+
+  stb_sync u_clear_sync (
+    .clk(tx_clk),
+    .d(clear_notice_n),
+    .q(following_n)
   );
 
   always_comb begin
@@ -118,7 +136,8 @@ module stb_lane_pattern_fifo (
   assign head = entry[read_ptr[3:0]];
   assign head_first = head[128];
 
-  // Send a flash once four words are in, discard strays, drain in reset
+  // Send a flash once four words are in, discard strays, drain in reset, and
+  // send nothing while following a write pointer clear
   logic sending;
   logic pop;
   logic send;
@@ -128,7 +147,7 @@ module stb_lane_pattern_fifo (
     send = 1'b0;
     if (!tx_rst_n) begin
       pop = present;
-    end else if (present) begin
+    end else if (present && following_n) begin
       if (head_first) begin
         pop = enough;
         send = enough;
@@ -139,15 +158,17 @@ module stb_lane_pattern_fifo (
     end
   end
 
-  // Clear the read pointer only when both sides are in reset
+  // Never clear the read pointer alone: take the write pointer while the write
+  // side clears it, and otherwise step, so both pointers agree in any order of
+  // the two resets
   logic [4:0] read_next;
 
   assign read_next = read_ptr + 5'd1;
 
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n && !core_notice_n) begin
-      read_ptr <= '0;
-      read_gray <= '0;
+    if (!following_n) begin
+      read_ptr <= write_ptr_tx;
+      read_gray <= write_gray_tx;
     end else if (pop) begin
       read_ptr <= read_next;
       read_gray <= read_next ^ (read_next >> 1);

@@ -9,7 +9,6 @@ module stb_reset_control (
   input  logic       ctl_rst_n,
   output logic       core_reset_n,
   output logic [3:0] lane_reset_n,
-  output logic       rast_reset_notice,
   output logic       ctl_reset_notice,
   output logic       rast_reset_n,
   output logic       core_reset_notice,
@@ -19,7 +18,6 @@ module stb_reset_control (
   logic core_synced_n;
   logic rast_synced_n;
   logic core_running_rast;
-  logic rast_running_core;
   logic ctl_running_core;
 
   // Synchronize each domain reset
@@ -58,12 +56,6 @@ module stb_reset_control (
     .q(core_running_rast)
   );
 
-  stb_sync u_rast_notice (
-    .clk(core_clk),
-    .d(rast_reset_n),
-    .q(rast_running_core)
-  );
-
   stb_sync u_ctl_notice (
     .clk(core_clk),
     .d(ctl_reset_n),
@@ -71,7 +63,6 @@ module stb_reset_control (
   );
 
   assign core_reset_notice = !core_running_rast;
-  assign rast_reset_notice = !rast_running_core;
   assign ctl_reset_notice = !ctl_running_core;
 
 endmodule

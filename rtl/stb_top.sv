@@ -48,7 +48,6 @@ module stb_top (
 
   logic                  core_reset_n;
   logic [3:0]            lane_reset_n;
-  logic                  rast_reset_notice;
   logic                  ctl_reset_notice;
   logic                  rast_reset_n;
   logic                  core_reset_notice;
@@ -112,7 +111,6 @@ module stb_top (
     .ctl_rst_n(ctl_rst_n),
     .core_reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n),
-    .rast_reset_notice(rast_reset_notice),
     .ctl_reset_notice(ctl_reset_notice),
     .rast_reset_n(rast_reset_n),
     .core_reset_notice(core_reset_notice),
@@ -125,7 +123,6 @@ module stb_top (
     .core_reset_notice(core_reset_notice),
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
-    .rast_reset_notice(rast_reset_notice),
     .scan_en(scan_en),
     .dose_data(dose_data),
     .dose_valid(dose_valid),

@@ -65,8 +65,8 @@ reason = "tick 15 is always off and left out of the fit tests, so the profile of
 # Pattern FIFO crossings between core_clk and tx_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pattern_fifo.read_gray", "u_pattern_fifo.write_gray"]
-reason = "Gray pointers of the pattern FIFO, each through a two-flop synchronizer into the other domain"
+from = ["u_pattern_fifo.read_gray", "u_pattern_fifo.write_gray", "u_pattern_fifo.clear_notice_n"]
+reason = "Gray pointers of the pattern FIFO and the notice of a write pointer clear, each through a two-flop synchronizer into the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,12 +80,6 @@ from = ["tx_rst_n"]
 to = ["u_tx_notice_sync.stage1", "u_tx_reset_sync.stage1"]
 modes = ["func"]
 reason = "raw asynchronous tx reset, synchronized for the read side and, as a notice that a stopped tx_clk cannot hide, for the core side"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_reset_n"]
-modes = ["func"]
-reason = "synchronized core reset, passed to the read side as a level through a two-flop synchronizer"
 
 # Feed the M6 supply pins where the top's M7 straps cross them. The points are
 # those of u_lane1, which meets the fewest VDD straps of the four copies.

@@ -87,8 +87,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Pointers and handshake levels between the clock domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_intake_fifo.read_gray", "u_intake_fifo.write_gray", "u_register_port.acknowledge_level", "u_register_port.request_level"]
-reason = "Gray pointers of the intake FIFO and the register port's request and acknowledge levels, each through a two-flop synchronizer into the other domain"
+from = ["u_intake_fifo.read_gray", "u_intake_fifo.write_gray", "u_intake_fifo.clear_notice_n", "u_register_port.acknowledge_level", "u_register_port.request_level"]
+reason = "Gray pointers of the intake FIFO, the notice of its write pointer clear, and the register port's request and acknowledge levels, each through a two-flop synchronizer into the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +133,7 @@ reason = "raw asynchronous register port reset into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_control.core_reset_n", "u_reset_control.rast_reset_n", "u_reset_control.u_ctl_sync.stage2"]
+from = ["u_reset_control.core_reset_n", "u_reset_control.u_ctl_sync.stage2"]
 reason = "synchronized resets passed to the other domains as notices, each through a two-flop synchronizer"
 
 # Lane pins, whose own synchronizers and registers the check cannot see

@@ -42,7 +42,7 @@ set groups {
     "The fit test, pick and headroom update close in one cycle, so the loop needs its registers on one balanced branch."
   stb_lane pattern_write core_clk {^u_pattern_fifo\.} * none
     "The entries open their gates only on a write, and the Gray pointer crossing is bounded with the latency ignored."
-  stb_lane pattern_read tx_clk {^u_pattern_fifo\.(read_|sending|dropping|u_write_sync)} * none
+  stb_lane pattern_read tx_clk {^u_pattern_fifo\.(read_|sending|dropping|u_write_sync|u_clear_sync)} * none
     "The read side sits on the lane's own tx_clk tree, which is held to 150 ps from its pin."
   stb_lane port_pattern tx_clk {^u_pattern_fifo\.pat_} * none
     "The pattern registers stand under their pins. The port budget counts from the mean tx_clk arrival."
@@ -50,8 +50,8 @@ set groups {
     "The input registers capture top data up to 100 ps late by the budget between the levels, with no offset."
   stb_lane port_output core_clk {^(u_profile\.|prof_valid|u_pattern_fifo\.drop_pulse)} * none
     "The column check takes the profile a cycle after prof_valid, within the output budget."
-  stb_lane reset_sync_tx tx_clk {^u_(tx_reset_sync|tx_notice_sync|core_notice_sync)\.} * none
-    "The raw tx reset is bounded at 650 ps with the clock latency ignored, and the core reset notice crosses as a level."
+  stb_lane reset_sync_tx tx_clk {^u_(tx_reset_sync|tx_notice_sync)\.} * none
+    "The raw tx reset is bounded at 650 ps with the clock latency ignored."
   stb_lane reset_core core_clk {^core_reset_n} * none
     "The core reset arrives synchronized from the top and is registered once more, within the input budget."
 }

@@ -241,9 +241,9 @@ they cover every bit of a register and the suffix that synthesis adds.
    * - ``tx_rst_n[L]`` to the lane pin ``u_laneL/tx_rst_n``
      - 150
      - Asynchronous, the top's share of the 800 ps bound
-   * - Reset notices ``u_reset_control.u_core_notice`` (core to rast), ``u_rast_notice`` (rast to core) and ``u_ctl_notice`` (ctl to core)
+   * - Reset notices ``u_reset_control.u_core_notice`` (core to rast) and ``u_ctl_notice`` (ctl to core), intake clear notice ``u_intake_fifo.u_clear_sync`` (rast to core)
      - 800
-     - Levels through two-flop synchronizers
+     - Levels through two-flop synchronizers. The clear notice stands two ``rast_clk`` cycles before and after the write pointer clears
    * - Intake write pointer ``u_intake_fifo.u_write_sync`` (rast to core) and read pointer ``u_read_sync`` (core to rast)
      - 150
      - The intake keeps up with the dose stream only with crossings this short (specification, section Throughput and latency)
@@ -267,9 +267,9 @@ they cover every bit of a register and the suffix that synthesis adds.
    * - ``tx_rst_n`` to the first stage of ``u_tx_reset_sync`` and ``u_tx_notice_sync``
      - 650
      - Asynchronous, the lane's share of the 800 ps bound
-   * - Core reset notice ``u_core_notice_sync`` (core to tx)
+   * - Pattern FIFO clear notice ``u_pattern_fifo.u_clear_sync`` (core to tx)
      - 800
-     - Level through a two-flop synchronizer
+     - Level through a two-flop synchronizer. It stands two ``core_clk`` cycles before and after the write pointer clears
    * - Pattern FIFO write pointer ``u_pattern_fifo.u_write_sync`` (core to tx) and read pointer ``u_read_sync`` (tx to core)
      - 800
      - Gray pointers, one period less the launch skew

@@ -211,6 +211,10 @@ All resets together                                      Every FIFO is empty aft
                                                          is 1 from the second ``rast_clk`` edge after the core
                                                          domain leaves the reset, whatever the intake pointers
                                                          held before it.
+One reset starting a few cycles after another ends       The FIFO between the two domains keeps its two
+                                                         pointers in agreement. No old word or entry is sent
+                                                         after the second reset, and the next flash is sent
+                                                         whole.
 =======================================================  ========================================================
 
 Lane ports

@@ -39,10 +39,9 @@ The intake FIFO holds four entries of 257 bits (the transfer and its
 first-of-flash bit) and crosses from ``rast_clk`` to ``core_clk`` with 3-bit
 Gray pointers and two-flop synchronizers. ``dose_ready`` is 1 when the FIFO is
 not full by the synchronized read pointer, the ``rast_clk`` domain is out of
-reset, the synchronized notice of a ``core_clk`` reset is clear, and no pointer
-clear is under way (section Resets). The core reads an entry in the cycle in
-which the synchronized write pointer shows it, provided that the plane writer
-can take it.
+reset, and the synchronized notice of a ``core_clk`` reset is clear. The core
+reads an entry in the cycle in which the synchronized write pointer shows it,
+provided that the plane writer can take it.
 
 Plane words and banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -307,17 +306,18 @@ at the top and reaches the lanes through registers. A domain in reset tells
 the partner domains that act on it through two-flop synchronizers.
 
 FIFO pointers are cleared only when both sides of the FIFO are in reset, and
-the write side decides. It clears its pointer while it sees its own reset
-together with the synchronized notice of the read side's reset. It raises a
-clear notice two of its cycles before the pointer clears and holds it until two
-cycles after the last clear. The read side takes the notice through a two-flop
-synchronizer, and while the notice stands it takes the synchronized write
-pointer as its own and presents no entry. The read side never clears its
-pointer on its own, so the two pointers agree in whatever order the resets
-start and end, even when one reset ends a few cycles before the other starts.
-A reset of one side alone keeps the write pointer and steps the read pointer
-only as reading does, so no Gray pointer jumps while its reader runs. The
-intake FIFO accepts no transfer while its clear notice stands.
+the write side decides. It requests a clear while it sees its own reset
+together with the synchronized notice of the read side's reset, and clears its
+pointer two of its cycles later if it is still in its reset. A clear notice
+stands from the request until two cycles after the last possible clear. The read
+side takes the notice through a two-flop synchronizer. While the notice
+stands, the read side presents no entry, and it clears its own pointer when the
+synchronized write pointer reads zero. The read side never clears its pointer
+on its own, so the two pointers agree in whatever order the resets start and
+end, even when one reset ends a few cycles before the other starts, and an
+entry written after the clear is kept. A reset of one side alone keeps the
+write pointer and steps the read pointer only as reading does, so no Gray
+pointer jumps while its reader runs.
 
 ===============  ===================================================  =========================
 Reset            Effect of this reset alone                           Minimum length

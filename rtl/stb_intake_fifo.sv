@@ -45,16 +45,16 @@ module stb_intake_fifo (
     clear_notice_n <= !(clear_request || clear_delay != 3'd0);
   end
 
-  // Compute full straight from the synchronizer output, and accept nothing
-  // while a clear is under way
+  // Compute full straight from the synchronizer output
   assign full = write_gray == {~read_gray_synced[2:1], read_gray_synced[0]};
-  assign dose_ready = !full && rast_reset_n && !core_reset_notice && clear_notice_n;
+  assign dose_ready = !full && rast_reset_n && !core_reset_notice;
   assign accept = dose_valid && dose_ready;
   assign write_next = write_binary + 3'd1;
 
-  // Advance the write pointer
+  // Advance the write pointer. A clear falls only while the rast domain is still
+  // in its reset, so it never meets a transfer accepted after the reset ends.
   always_ff @(posedge rast_clk) begin
-    if (clear_delay[1]) begin
+    if (clear_delay[1] && !rast_reset_n) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (accept) begin
@@ -73,7 +73,7 @@ module stb_intake_fifo (
 
   // Mark the first transfer of a flash, cleared with the pointers
   always_ff @(posedge rast_clk) begin
-    if (clear_delay[1])
+    if (clear_delay[1] && !rast_reset_n)
       first_bits <= '0;
     else if (accept)
       first_bits[write_binary[1:0]] <= transfer_count == 7'd0;
@@ -98,8 +98,7 @@ module stb_intake_fifo (
   end
 
   // Cross the pointers and the clear notice
-  logic       following_n;
-  logic [2:0] write_binary_synced;
+  logic following_n;
 
   stb_sync #(.WIDTH(3)) u_read_sync (
     .clk(rast_clk),
@@ -119,22 +118,19 @@ module stb_intake_fifo (
     .q(following_n)
   );
 
-  assign write_binary_synced = {write_gray_synced[2],
-                                ^write_gray_synced[2:1],
-                                ^write_gray_synced[2:0]};
-
   // Read the head entry as soon as its pointer arrives, and none while
   // following a write pointer clear
   assign entry_valid = following_n && read_gray != write_gray_synced;
   assign entry_first = first_bits[read_binary[1:0]];
   assign read_next = read_binary + 3'd1;
 
-  // Never clear the read pointer alone: take the write pointer while the write
-  // side clears it, so both pointers agree in any order of the two resets
+  // Never clear the read pointer alone: clear it while the notice stands and the
+  // synchronized write pointer shows the clear, so both pointers agree in any
+  // order of the two resets. A transfer accepted after the clear is kept.
   always_ff @(posedge core_clk) begin
-    if (!following_n) begin
-      read_binary <= write_binary_synced;
-      read_gray <= write_gray_synced;
+    if (!following_n && write_gray_synced == 3'd0) begin
+      read_binary <= '0;
+      read_gray <= '0;
     end else if (entry_take) begin
       read_binary <= read_next;
       read_gray <= read_next ^ (read_next >> 1);

@@ -57,8 +57,9 @@ module stb_lane_pattern_fifo (
     clear_notice_n <= !(clear_request || clear_delay != 3'd0);
   end
 
+  // Let a clear fall only while the core side is still in its reset
   always_ff @(posedge core_clk) begin
-    if (clear_delay[1]) begin
+    if (clear_delay[1] && !core_rst_n) begin
       write_ptr <= '0;
       write_gray <= '0;
     end else if (written) begin
@@ -158,17 +159,17 @@ module stb_lane_pattern_fifo (
     end
   end
 
-  // Never clear the read pointer alone: take the write pointer while the write
-  // side clears it, and otherwise step, so both pointers agree in any order of
-  // the two resets
+  // Never clear the read pointer alone: clear it while the notice stands and the
+  // synchronized write pointer shows the clear, and otherwise step, so both
+  // pointers agree in any order of the two resets
   logic [4:0] read_next;
 
   assign read_next = read_ptr + 5'd1;
 
   always_ff @(posedge tx_clk) begin
-    if (!following_n) begin
-      read_ptr <= write_ptr_tx;
-      read_gray <= write_gray_tx;
+    if (!following_n && write_gray_tx == 5'd0) begin
+      read_ptr <= '0;
+      read_gray <= '0;
     end else if (pop) begin
       read_ptr <= read_next;
       read_gray <= read_next ^ (read_next >> 1);

@@ -96,9 +96,11 @@ set band_bottom [expr {$strip_bottom - $band_height}]
 region_create pattern $pattern_cells [list $core_left $band_bottom $core_right $strip_bottom]
 
 # Hold the tracker loop in a compact region, twice as wide as high, at the
-# center of the rest of the core
+# center of the rest of the core. At the bands' density of 0.60 its small
+# gates left one global route edge a track over capacity, so it gets more room.
+set tracker_density 0.56
 set tracker_cells [region_cells {u_tracker.*}]
-set tracker_area [region_area $tracker_cells $region_density]
+set tracker_area [region_area $tracker_cells $tracker_density]
 set tracker_height [expr {min(sqrt($tracker_area / 2.0), $band_bottom - $core_bottom)}]
 set tracker_width [expr {$tracker_area / $tracker_height}]
 set tracker_x [expr {($core_left + $core_right - $tracker_width) / 2}]

@@ -64,22 +64,41 @@ foreach name $north {
     dict lappend output_groups control $name
   }
 }
-set output_cells {}
+set spans {}
 dict for {group ports} $output_groups {
   set xs {}
   foreach port $ports {
     lappend xs [dict get $north_x $port]
   }
   set xs [lsort -real $xs]
+  lappend spans [list $group [expr {[lindex $xs 0] - $half_pitch}] [expr {[lindex $xs end] + $half_pitch}]]
+}
+
+# Split the overlap of neighbouring spans at its middle, on the site grid,
+# since sign-off takes a cell in two regions as misplaced
+set spans [lsort -real -index 1 $spans]
+set site_width 0.054
+for {set index 1} {$index < [llength $spans]} {incr index} {
+  lassign [lindex $spans [expr {$index - 1}]] left_group left_low left_high
+  lassign [lindex $spans $index] group low high
+  if {$low < $left_high} {
+    set middle [expr {round(($low + $left_high) / 2 / $site_width) * $site_width}]
+    lset spans [expr {$index - 1}] [list $left_group $left_low $middle]
+    lset spans $index [list $group $middle $high]
+  }
+}
+
+set output_cells {}
+foreach span $spans {
+  lassign $span group low high
   set outputs {}
-  foreach port $ports {
+  foreach port [dict get $output_groups $group] {
     if {[[$block findBTerm $port] getIoType] eq "OUTPUT"} {
       lappend outputs $port
     }
   }
   set cells [port_driver_cells $outputs]
-  region_create output_$group $cells [list [expr {[lindex $xs 0] - $half_pitch}] $strip_bottom \
-    [expr {[lindex $xs end] + $half_pitch}] $core_top]
+  region_create output_$group $cells [list $low $strip_bottom $high $core_top]
   lappend output_cells {*}$cells
 }
 
@@ -98,7 +117,7 @@ region_create pattern $pattern_cells [list $core_left $band_bottom $core_right $
 # Hold the tracker loop in a compact region, twice as wide as high, at the
 # center of the rest of the core. At the bands' density of 0.60 its small
 # gates left one global route edge a track over capacity, so it gets more room.
-set tracker_density 0.56
+set tracker_density 0.52
 set tracker_cells [region_cells {u_tracker.*}]
 set tracker_area [region_area $tracker_cells $tracker_density]
 set tracker_height [expr {min(sqrt($tracker_area / 2.0), $band_bottom - $core_bottom)}]

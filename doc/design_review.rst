@@ -459,3 +459,155 @@ for release 1.0 too say so.
      - ``make check-stitch-faults`` (a marked output buffer and the repaired
        database both stop the stitch) and the ECO log of
        ``restitch_adopted``.
+
+FIFO clear protocol
+-------------------
+
+The write side of each clock-crossing FIFO now clears the pointers alone and
+the read side follows a clear notice. The change was reviewed against the
+requirements, the specification and the interface, with the reset orders and
+synchronizer outcomes worked cycle by cycle. Its first version (commit
+``3cd49ef``) had the read side copy the synchronized write pointer while the
+notice stands. The second (commit ``9b3524b``) drops a clear once the write side
+has left its reset and has the read side clear its own pointer when the
+synchronized write pointer reads zero under the notice. Each row says which
+version it reads. Rows whose fix says "Holds" found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - First version. ``dose_ready`` waits for the intake's clear notice,
+       which stands until the fourth ``rast_clk`` edge after the last
+       request. After all resets together the last request is at the edge
+       at which ``rast_reset_n`` rises, about three ``rast_clk`` edges after
+       the pins, so ``dose_ready`` rises some seven edges after the release.
+       *Hexastyle-STB interface*, section Resets that meet a transfer,
+       promises the second ``rast_clk`` edge after the core domain leaves
+       the reset, and every bench run starts with that reset.
+     - major
+     - Fixed in the second version. ``dose_ready`` no longer reads the
+       notice, and a delayed clear falls only while the ``rast_clk`` domain is
+       still in its reset, so no clear meets a transfer accepted after it.
+     - The bench's release check, which every run makes after its
+       power-up reset and which every run of the first version failed.
+   * - DR-36
+     - Both versions. The mutant proofs still wire the removed
+       ``core_notice_n`` port: the pattern FIFO pair does not elaborate
+       (``port 'core_notice_n' does not exist``), so the FIFO check fails
+       and with it the verdicts of top mutants 93, 91 and 21 that count it.
+       The change of the trace for lane mutant 105 matches no line. The
+       lane mutants were drawn on the RTL before the change, so mutants 90
+       and 105 may no longer exist under those numbers.
+     - major
+     - Open. The proof units must take the new ports, the reset-order trace
+       must become a check that the lane passes, and the proofs must be run
+       again on a new draw.
+     - The mutant proof script, which fails now.
+   * - DR-37
+     - Both versions. *Hexastyle-STB specification*, section RTL freeze,
+       still names ``059efbc`` as the last commit that changed the RTL. The
+       routed layouts, their sign-off runs and the mutant and coverage runs
+       were made on it, and the layouts still hold the removed notices
+       (``u_core_notice_sync`` in the lane, ``u_rast_notice`` at the top)
+       and none of the clear flops.
+     - minor
+     - Open. Both levels must be rebuilt from the new RTL and the section
+       must name it.
+     - ``make signoff`` on the new RTL. Not run for the second version.
+   * - DR-38
+     - Both versions, pattern FIFO, every order of the two resets at their
+       32-cycle minimum. A ``tx_clk`` reset that starts three ``core_clk``
+       cycles after the core reset ends (the old fault) gives no request, and
+       the ``tx_clk`` reset drains the read side up to the write pointer. A
+       one-cycle overlap seen by the write side requests at edge *k*, clears
+       at *k* + 2 and holds the notice from *k* to *k* + 4. A word and a
+       request never meet at one edge, because both read ``tx_notice_n``, and
+       after a core reset nothing is written before a slot has filled.
+     - none
+     - Holds. A random trial of the FIFO alone (20,000 reset pairs per
+       version at offsets of -40 to +40 cycles, every synchronizer bit
+       resolved late at random inside its bound) left no pointer pair apart
+       and sent no word from before a ``tx_clk`` reset. The RTL before the
+       change failed it once (write pointer 31, read pointer 30).
+     - Not covered. The trial is not one of the project's checks, and
+       bench runs ``resets`` and ``resets_all`` reach only the tx resets
+       alone and 8 cycles late.
+   * - DR-39
+     - Second version, intake. A ``rast_clk`` reset of exactly 8 cycles
+       that ends together with a long core reset gives 8 requests, the first
+       clear 5 edges before ``rast_reset_n`` rises and the first accept one
+       edge after it, 9.6 ns after that clear. The cleared read pointer is
+       back on the ``rast_clk`` side within 8.0 ns (0.15 ns bound, a late
+       ``core_clk`` edge, two flops, the read register, 0.15 ns and two
+       flops), so full is never taken from the old read pointer. A shorter
+       overlap ends with a reset still held for 8 ``rast_clk`` cycles or a
+       core notice of about 19, and ``dose_ready`` stays 0. A request whose
+       clears all fall after the release clears nothing, and a read pointer
+       cleared under that notice while the write pointer reads zero drops
+       only entries that the core reset would discard.
+     - none
+     - Holds, with one ``rast_clk`` cycle to spare.
+     - Not covered.
+   * - DR-40
+     - Both versions, lead and trail under metastability. In the lane the
+       last pointer change leaves at ``core_clk`` edge *m* + 2 and the notice
+       ends at *m* + 4, each bounded at 0.8 ns. A pointer bit resolved late
+       at the first ``tx_clk`` edge after *m* + 2.8 ns is taken at the next
+       edge, before the notice can be taken, so the read side's last update
+       under the notice sees the settled pointer. The same holds at the lead.
+       In the intake the two launches are 3.2 ns apart against bounds of
+       0.15 and 0.8 ns.
+     - none
+     - Holds. The lane keeps about 0.2 ns less the launch skew between
+       ``clear_notice_n`` and ``write_gray``. A bound of 1.0 ns on either
+       path would let the notice and a late pointer bit land on one edge.
+     - The 0.8 ns and 0.15 ns bounds in sign-off checks ``sdc`` and
+       ``slack``. No simulation shows it, since the bench has no delays.
+   * - DR-41
+     - Both versions. The lane sending while it follows, an entry presented
+       under the notice, and a pattern word written after the core side sees
+       the ``tx_clk`` reset end. ``send`` and ``entry_valid`` are gated by
+       the synchronized notice, and a request needs the core in reset, so no
+       word is written under a request. The notice follows the raw
+       ``tx_rst_n``, so the read side is in its own reset within a few
+       cycles of it and ``sending`` is cleared.
+     - none
+     - Holds.
+     - Bench runs ``resets`` and ``resets_all`` for the orders that they
+       reach. The other orders are not covered.
+   * - DR-42
+     - Both versions. Power-up reset of 8 ``ctl_clk`` cycles.
+       ``clear_delay`` and ``clear_notice_n`` have no reset and become known
+       three cycles after the request is known. The read pointers take a
+       known value under the notice.
+     - none
+     - Holds. No control output is unknown after the release.
+     - Four-state reset check (``tests/xcheck``), 0 unknown samples on
+       both versions.
+   * - DR-43
+     - Both versions, scan. Each ``u_clear_sync`` is named like every other
+       synchronizer, so the stitch pairs its stages and never ends a chain
+       on its first stage. ``clear_delay`` and ``clear_notice_n`` are
+       ordinary flops. Each level loses one notice synchronizer and gains
+       one, so the count of first stages is unchanged.
+     - none
+     - Holds.
+     - Scan shift simulation and the floorplan check on a rebuilt layout.
+       Not run on the new RTL.
+   * - DR-44
+     - Both versions. Nothing in the RTL reads the removed lane core notice
+       or the top's ``rast_clk`` notice, and ``rast_reset_n`` no longer
+       leaves its domain. The crossing entries, bounds and offset groups
+       name the clear notices instead. Only the mutant proofs still use the
+       old port (DR-36).
+     - none
+     - Holds.
+     - Sign-off check ``crossings`` on the new netlist. Not run on the new
+       RTL.

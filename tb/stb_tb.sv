@@ -87,7 +87,10 @@ module stb_tb;
   logic [255:0] noise_data = '0;
   logic noise_go = 0;
 
-  assign dose_valid_pin = rast_rst_n ? dose_valid : (reset_noise & noise_valid);
+  // Offer the next transfer while the rasterizer reset is held, in the reset-order run
+  bit valid_across_reset = 0;
+
+  assign dose_valid_pin = (rast_rst_n || valid_across_reset) ? dose_valid : (reset_noise & noise_valid);
   assign dose_data_pin = (rast_rst_n || !reset_noise) ? dose_data : noise_data;
   assign flash_go_pin = (core_rst_n || !reset_noise) ? flash_go : noise_go;
 
@@ -183,6 +186,7 @@ module stb_tb;
   int tx_edges_at_core_edge [LANES] = '{default: 0};
   real first_word_time [LANES][$];
   int words_seen [LANES] = '{default: 0};
+  bit fresh_only [LANES] = '{default: 0};
 
   // Register model
   bit expect_refused = 0;
@@ -362,6 +366,13 @@ module stb_tb;
     if (!rast_rst_n) begin
       drop_partial_port_flash();
       dose_valid <= 0;
+      if (valid_across_reset) begin
+        next_offer();
+        if (offer_flash >= 0) begin
+          dose_valid <= 1;
+          dose_data <= flashes[offer_flash].dose[offer_word];
+        end
+      end
     end else if (!dose_valid || dose_ready) begin
       next_offer();
       if (offer_flash >= 0 && !stream_hold && transfers_taken < stream_limit && int'($urandom_range(99)) >= stall_percent) begin
@@ -571,6 +582,14 @@ module stb_tb;
   function automatic void lane_word(int lane, logic first, logic [127:0] data);
     stb_flash flash;
     words_seen[lane]++;
+
+    // After a tx_clk reset only the first word of a flash accepted later may leave
+    if (fresh_only[lane]) begin
+      if (!first || lane_queue[lane].size() == 0 || data !== flashes[lane_queue[lane][0]].pattern[lane][0])
+        fail($sformatf("lane %0d: old word %032h (first %0d) sent after the tx_clk reset, before the next flash",
+                       lane, data, first));
+      fresh_only[lane] = 0;
+    end
 
     // Start the next expected flash on a first word
     if (first) begin
@@ -1229,6 +1248,10 @@ module stb_tb;
 
   task automatic pulse_core_reset();
     @(negedge core_clk);
+    hold_core_reset();
+  endtask
+
+  task automatic hold_core_reset();
     core_rst_n = 0;
     in_core_reset = 1;
     flash_rdy_fall = -1;
@@ -2342,6 +2365,241 @@ module stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Reset order around the clock-crossing FIFOs
+
+  int cut_shift = 0;
+  bit cut_measured = 0;
+
+  // Hold one lane's tx_clk reset for 32.5 tx_clk periods from a given delay, so that
+  // it starts at any phase against the lane clock and still spans 32 of its edges.
+  // No earlier word of the lane may be sent once it ends.
+  task automatic tx_reset_after(int lane, real delay);
+    #(delay);
+    lane_loses_current(lane);
+    tx_rst_n[lane] = 0;
+    #(32.5 * tx_period);
+    tx_rst_n[lane] = 1;
+    close_lane_flash(lane, "tx_clk reset");
+    for (int i = lane_queue[lane].size() - 1; i >= 0; i--)
+      if (flashes[lane_queue[lane][i]].start_cycle <= core_cycle)
+        lane_queue[lane].delete(i);
+    lane_sealed[lane] = 1;
+    fresh_only[lane] = 1;
+  endtask
+
+  // Play one flash and stop it with a core reset once the given number of groups
+  // is in the pattern FIFOs
+  task automatic cut_flash(input int groups, output int id);
+    id = flashes.size();
+    plan(random_flash(0));
+    while (core_order.size() == 0)
+      @(posedge core_clk);
+    go_mode = GO_ONCE;
+    while (played.size() == 0)
+      @(posedge core_clk);
+    while (core_cycle < flashes[id].start_cycle + groups - cut_shift)
+      @(posedge core_clk);
+    pulse_core_reset();
+  endtask
+
+  // Clear every pointer, then leave a lane's write pointer at the given value with
+  // the first group of a cut flash in its last entry, waiting for three more
+  task automatic fill_pattern_tail(input int pointer, output int tail_id);
+    int id;
+    int sent;
+    quiet_handshake(4000);
+    pulse_all_resets(0);
+
+    // Send a cut flash to move the write pointer
+    cut_flash(pointer - 1, id);
+    core_cycles(60);
+    sent = flashes[id].received[0];
+    for (int lane = 1; lane < LANES; lane++)
+      if (flashes[id].received[lane] != sent)
+        fail($sformatf("lane %0d: %0d groups of cut flash %0d sent, lane 0 sent %0d", lane, flashes[id].received[lane], id, sent));
+    if (!cut_measured) begin
+      cut_shift = sent - (pointer - 1 + cut_shift);
+      cut_measured = 1;
+      note($sformatf("a core reset asserted %0d cycles after the first read leaves %0d groups", sent - cut_shift, sent));
+    end
+
+    // Write the first group of one more flash
+    cut_flash(pointer - sent, tail_id);
+    core_cycles(40);
+    if (flashes[tail_id].received[0] != 0)
+      fail($sformatf("bench: %0d groups of flash %0d sent, the cut should leave fewer than four", flashes[tail_id].received[0], tail_id));
+    note($sformatf("pattern FIFOs at pointer %0d, the first group of flash %0d in entry %0d", pointer, tail_id, (sent % 16)));
+  endtask
+
+  // Place each lane's tx_clk reset k core_clk cycles after the release of a
+  // minimum-length core reset, lane L a further L/16 cycle later
+  task automatic tx_reset_after_core(real k);
+    int tail_id;
+    fill_pattern_tail(31, tail_id);
+    note($sformatf("core reset, then the tx_clk resets %0.2f cycles after its release", k));
+    fork
+      pulse_core_reset();
+      begin
+        @(posedge core_rst_n);
+        for (int lane = 0; lane < LANES; lane++)
+          fork
+            automatic int reset_lane = lane;
+            tx_reset_after(reset_lane, (k + real'(reset_lane) / 16.0) * core_period);
+          join_none
+        wait fork;
+      end
+    join
+    plan(random_flash(0));
+    go_mode = GO_ONCE;
+    drain(2500);
+  endtask
+
+  // Place a minimum-length core reset k core_clk cycles after the release of each
+  // lane's tx_clk reset, lane L's released a further L/4 cycle earlier
+  task automatic core_reset_after_tx(int k);
+    int tail_id;
+    fill_pattern_tail(11, tail_id);
+    note($sformatf("tx_clk resets, then the core reset %0d cycles after their release", k));
+    @(negedge core_clk);
+    fork
+      begin
+        repeat (48) @(negedge core_clk);
+        hold_core_reset();
+      end
+      begin
+        for (int lane = 0; lane < LANES; lane++)
+          fork
+            automatic int reset_lane = lane;
+            tx_reset_after(reset_lane, (48.0 - 32.5 - real'(k) - real'(reset_lane) / 4.0) * core_period);
+          join_none
+        wait fork;
+      end
+    join
+    plan(random_flash(k % 3));
+    go_mode = GO_ONCE;
+    drain(2500);
+  endtask
+
+  // Fill the four slots with flash_go off and leave the given number of transfers
+  // of a fifth flash in the intake FIFO, where its first one waits for a free slot
+  task automatic hold_intake(int waiting);
+    go_mode = GO_OFF;
+    stream_limit = transfers_taken + 4 * WORDS + waiting;
+    for (int f = 0; f < 5; f++)
+      plan(random_flash(f % 3));
+    while (transfers_taken < stream_limit)
+      @(posedge rast_clk);
+    core_cycles(40);
+  endtask
+
+  task automatic hold_rast_reset();
+    rast_rst_n = 0;
+    rast_quiet_from = rast_edges + 4;
+    rast_quiet_to = rast_edges + 8;
+    #(8.5 * rast_period);
+    rast_rst_n = 1;
+  endtask
+
+  // After both resets only slot 0 may be filling, with the transfers that waited in
+  // the intake if the core kept their first one, and a whole flash must pass
+  task automatic intake_after_resets();
+    logic [31:0] slots;
+    core_cycles(40);
+    reg_read(ADDR_SLOTS, slots);
+    if (slots > 32'h1)
+      fail($sformatf("SLOTS reads %02h after the rast_clk and core resets, expected 00 or 01", slots));
+    stream_limit = 32'h7FFFFFFF;
+    plan(random_flash(0));
+    go_mode = GO_ONCE;
+    drain(2500);
+  endtask
+
+  task automatic rast_reset_after_core(int k);
+    int waiting;
+    waiting = 1 + (k + 8) % 4;
+    hold_intake(waiting);
+    note($sformatf("core reset with %0d transfers in the intake, then the rast_clk reset %0d cycles after its release", waiting, k));
+    @(negedge core_clk);
+    fork
+      hold_core_reset();
+      begin
+        #((32.0 + real'(k)) * core_period);
+        hold_rast_reset();
+      end
+    join
+    intake_after_resets();
+  endtask
+
+  task automatic core_reset_after_rast(int k);
+    int waiting;
+    waiting = 1 + (k + 8) % 4;
+    hold_intake(waiting);
+    note($sformatf("rast_clk reset with %0d transfers in the intake, then the core reset %0d cycles after its release", waiting, k));
+    @(negedge core_clk);
+    fork
+      hold_rast_reset();
+      begin
+        #((8.5 * rast_period / core_period + real'(k)) * core_period);
+        hold_core_reset();
+      end
+    join
+    intake_after_resets();
+  endtask
+
+  // Release the core and rasterizer resets at the same instant, with dose_valid held
+  // at 1 from within the reset, and keep every transfer taken after the release
+  task automatic release_together(real shift);
+    go_mode = GO_OFF;
+    quiet_handshake(4000);
+    @(negedge core_clk);
+    #(shift);
+    note($sformatf("core and rast_clk resets released together, %0.2f ns after a core_clk fall", shift));
+    core_rst_n = 0;
+    rast_rst_n = 0;
+    in_core_reset = 1;
+    core_reset_edge = core_cycle;
+    core_quiet_from = core_cycle + 6;
+    core_quiet_to = core_cycle + 32;
+    rast_quiet_from = rast_edges + 6;
+    rast_quiet_to = rast_edges + int'(32.0 * core_period / rast_period);
+    plan(random_flash(1));
+    core_cycles(6);
+    valid_across_reset = 1;
+    #((32.0 - 6.0) * core_period);
+    core_rst_n = 1;
+    rast_rst_n = 1;
+    core_release_cycle = core_cycle;
+    core_reset_outcome();
+    @(posedge rast_clk);
+    valid_across_reset = 0;
+    core_cycles(4);
+    in_core_reset = 0;
+    go_mode = GO_ONCE;
+    drain(2500);
+  endtask
+
+  task automatic run_reset_order();
+    note("tx_clk reset after a core reset, k = 0 to 4 in quarter cycles and 5 to 10, lanes 1/16 cycle apart");
+    for (int quarter = 0; quarter <= 16; quarter++)
+      tx_reset_after_core(real'(quarter) / 4.0);
+    for (int k = 5; k <= 10; k++)
+      tx_reset_after_core(real'(k));
+    note("core reset after the tx_clk resets, k = -3 to 10, lanes a quarter cycle apart");
+    for (int k = -3; k <= 10; k++)
+      core_reset_after_tx(k);
+    note("rast_clk reset after a core reset, k = -4 to 8");
+    for (int k = -4; k <= 8; k++)
+      rast_reset_after_core(k);
+    note("core reset after a rast_clk reset, k = -4 to 8");
+    for (int k = -4; k <= 8; k++)
+      core_reset_after_rast(k);
+    note("core and rast_clk resets released together");
+    for (int step = 0; step < 8; step++)
+      release_together(real'(step) * rast_period / 8.0);
+    check_result_registers(1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Check the end of the run
 
   task automatic final_checks();
@@ -2439,6 +2697,7 @@ module stb_tb;
       end
       "flashlast": run_single();
       "headroom": run_headroom();
+      "reset_order": run_reset_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -124,6 +124,49 @@ proc region_create {name members box} {
     [llength $members] [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
 }
 
+# Take each named driver into the group that holds most of its loads. The
+# placer otherwise pushes such drivers out of a region that they serve.
+proc region_adopt_drivers {names} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set counts {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isInputSignal]} {
+          continue
+        }
+        incr loads
+        set other_group [[$other getInst] getGroup]
+        if {$other_group ne "NULL"} {
+          dict incr counts [$other_group getName]
+        }
+      }
+    }
+    set best ""
+    set best_count 0
+    dict for {group_name count} $counts {
+      if {$count > $best_count} {
+        set best $group_name
+        set best_count $count
+      }
+    }
+    if {$best ne "" && 2 * $best_count > $loads} {
+      [$block findGroup $best] addInst $inst
+      incr adopted
+    }
+  }
+  puts "regions: took $adopted of [llength $names] drivers into their loads' groups"
+}
+
 # Take into each group the new cells whose every signal net touches it, such
 # as buffers and copies that repair put between its members
 proc region_adopt_cells {} {

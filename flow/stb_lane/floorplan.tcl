@@ -118,7 +118,7 @@ region_create pattern $pattern_cells [list $core_left $band_bottom $core_right $
 # center of the rest of the core. At the bands' density of 0.60, and at 0.56,
 # its small gates left one global route edge a track over capacity where the
 # M5 straps' via stacks cut the horizontal tracks, so it gets more room.
-set tracker_density 0.52
+set tracker_density 0.56
 set tracker_cells [region_cells {u_tracker.*}]
 set tracker_area [region_area $tracker_cells $tracker_density]
 set tracker_height [expr {min(sqrt($tracker_area / 2.0), $band_bottom - $core_bottom)}]

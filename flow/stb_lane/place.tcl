@@ -28,6 +28,17 @@ set chains [scan_stitch_chains {core_clk {0 1} tx_clk {2}} scan_in scan_out {*st
 scan_enable_tree scan_en 24 BUFx4f_ASAP7_75t_$flavour
 global_connect
 
+# Keep each enable buffer in the region of its flops. Left out, the buffers of
+# the tracker's flops were pushed to the region's sides, up to 70 um from their
+# loads, and their scan enable slews broke the limit at sign-off.
+set enable_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    lappend enable_buffers [$inst getName]
+  }
+}
+region_adopt_drivers $enable_buffers
+
 # Place again around the chains and the enable tree
 global_placement -incremental -timing_driven -routability_driven -density 0.64
 

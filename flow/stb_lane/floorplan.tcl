@@ -115,9 +115,10 @@ set band_bottom [expr {$strip_bottom - $band_height}]
 region_create pattern $pattern_cells [list $core_left $band_bottom $core_right $strip_bottom]
 
 # Hold the tracker loop in a compact region, twice as wide as high, at the
-# center of the rest of the core. At the bands' density of 0.60, and at 0.56,
-# its small gates left one global route edge a track over capacity where the
-# M5 straps' via stacks cut the horizontal tracks, so it gets more room.
+# center of the rest of the core. At the bands' density of 0.60 its small
+# gates left a global route edge a track over capacity where the M5 straps'
+# via stacks cut the horizontal tracks, so it gets more room. At 0.52, with
+# the scan enable buffers inside, the loop missed setup at global route.
 set tracker_density 0.56
 set tracker_cells [region_cells {u_tracker.*}]
 set tracker_area [region_area $tracker_cells $tracker_density]

@@ -2678,6 +2678,7 @@ module stb_tb;
         run_reset_rast_ctl();
         run_reset_tx();
         run_reset_staggered();
+        run_reset_order();
       end
       "resets_all": run_reset_all();
       "review": begin

@@ -13,7 +13,6 @@ module stb_lane_pattern_fifo (
   output logic         drop_pulse,
   input  logic         tx_clk,
   input  logic         tx_rst_n,
-  input  logic         core_notice_n,
   output logic [127:0] pat_data,
   output logic         pat_valid,
   output logic         pat_first

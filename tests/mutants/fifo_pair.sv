@@ -11,8 +11,7 @@ module fifo_pair (
   input  logic [127:0] other_pattern,
   input  logic         other_first,
   input  logic         tx_clk,
-  input  logic         tx_rst_n,
-  input  logic         core_notice_n
+  input  logic         tx_rst_n
 );
 
   // Let the second pattern differ only outside write_valid
@@ -42,13 +41,13 @@ module fifo_pair (
   stb_lane_pattern_fifo gold (
     .core_clk, .core_rst_n, .tx_notice_n, .scan_en, .write_valid, .write_pattern, .write_first,
     .written(gold_written), .dropped(gold_dropped), .drop_pulse(gold_pulse), .tx_clk, .tx_rst_n,
-    .core_notice_n, .pat_data(gold_data), .pat_valid(gold_valid), .pat_first(gold_first)
+    .pat_data(gold_data), .pat_valid(gold_valid), .pat_first(gold_first)
   );
 
   stb_lane_pattern_fifo gate (
     .core_clk, .core_rst_n, .tx_notice_n, .scan_en, .write_valid, .write_pattern(other_pattern),
     .write_first(other_first), .written(gate_written), .dropped(gate_dropped),
-    .drop_pulse(gate_pulse), .tx_clk, .tx_rst_n, .core_notice_n, .pat_data(gate_data),
+    .drop_pulse(gate_pulse), .tx_clk, .tx_rst_n, .pat_data(gate_data),
     .pat_valid(gate_valid), .pat_first(gate_first)
   );
 

@@ -67,6 +67,7 @@ module lane_pair (
 
 `ifdef LATE_CHECK
   lane_late_check u_late_check (.*);
+`elsif NO_COMPARE
 `else
   always_comb begin
     assert (!differ);
@@ -317,6 +318,54 @@ module lane_pair (
         end
       end
     end
+  end
+`endif
+
+`ifdef FRESH_HEAD
+  `define FRESH_WATCH
+`endif
+`ifdef FRESH_ASSUMED
+  `define FRESH_WATCH
+`endif
+
+`ifdef FRESH_WATCH
+`ifdef FRESH_ON_GATE
+  `define FRESH_FIFO gate.u_pattern_fifo
+`else
+  `define FRESH_FIFO gold.u_pattern_fifo
+`endif
+
+  // Note each tx_clk reset of the lane until a first word stands at the head
+  logic fresh;
+  logic stray_pop;
+
+  always_ff @(posedge tx_clk) begin
+    if (!`FRESH_FIFO.tx_rst_n)
+      fresh <= 1'b1;
+    else if (`FRESH_FIFO.present && `FRESH_FIFO.head_first)
+      fresh <= 1'b0;
+  end
+
+  // A word that is not first may leave the head outside the reset only once a
+  // first word has stood there since the reset
+  assign stray_pop = fresh && `FRESH_FIFO.tx_rst_n && `FRESH_FIFO.present &&
+                     `FRESH_FIFO.following_n && !`FRESH_FIFO.head_first;
+
+`ifdef FRESH_HEAD
+  always_comb begin
+    assert (!stray_pop);
+  end
+`else
+  always_comb begin
+    assume (!stray_pop);
+  end
+`endif
+`endif
+
+`ifdef FRESH_LINK
+  // Let the two FIFOs differ in sending only between a tx_clk reset and the next first word
+  always_comb begin
+    assert (gold.u_pattern_fifo.sending == gate.u_pattern_fifo.sending || fresh);
   end
 `endif
 

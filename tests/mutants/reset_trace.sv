@@ -1,4 +1,4 @@
-// Reset sequence that half-clears the pattern FIFO
+// Reset sequence of a tx reset right after a core reset
 
 // Read with the Verilog frontend and -formal, like the reset rules. The sequence is
 // fixed but for the cycles in which the core reset starts and ends and the tx reset

@@ -260,6 +260,17 @@ reach() {
   grep -q '^Property proved' "$out/$1/prove.log"
 }
 
+# Prove a built unit that register merging left without registers: name
+closed() {
+  if ! grep 'i/o' "$out/$1/reduce.log" | tail -1 | grep -q 'lat = *0 '; then
+    echo "mutants: $1:   registers are left after merging"
+    return 1
+  fi
+  timeout 900 yosys-abc -c "read_aiger $out/$1/reduced.aig; iprove" > "$out/$1/prove.log" 2>&1
+  tail -1 "$out/$1/prove.log" | sed "s/^/mutants: $1:   /"
+  grep -q '^UNSATISFIABLE' "$out/$1/prove.log"
+}
+
 # Copy the tracker with a second step logic beside the first: file, sed change of the
 # tracker, sed change of the copy
 double() {
@@ -435,6 +446,18 @@ therm_stuck='s/^            therm_next\[t\]\[p\] |= count_hot_q\[p\]\[c\] ? ther
 # Lane 1, a thermometer bit of the next headroom stuck at 1
 therm_bit='s/therm_next_copy\[t\]\[p\] |= count_hot_q\[p\]\[c\] ? therm_wide_copy\[t\]\[c +: 16\] : 16'"'"'d0;/therm_next_copy[t][p] |= (count_hot_q[p][c] ? therm_wide_copy[t][c +: 16] : 16'"'"'d0) | 16'"'"'h0080;/'
 
+# Pattern FIFO with the read pointer cleared by its own reset and a notice of the
+# core reset, as before the write side decided the clear
+old_clear='s/^    if (!following_n \&\& write_gray_tx == 5'"'"'d0) begin$/    if (!tx_rst_n \&\& !core_notice_n) begin/
+/^  logic       following_n;$/a\
+  logic       core_notice_n;\
+\
+  stb_sync u_core_notice_sync (\
+    .clk(tx_clk),\
+    .d(core_rst_n),\
+    .q(core_notice_n)\
+  );'
+
 status=0
 reduce=yes
 
@@ -444,29 +467,64 @@ rules="-DTX_RESET_LENGTH -DCORE_RESET_LENGTH -DCLOCK_RATE=2 -DFLASH_PROTOCOL -DF
 # Core side of the lane with the tracker model and the pattern FIFO's write port as outputs
 core="-DFLASH_PROTOCOL -DFUNCTIONAL_MODE -DCORE_CLOCK_ONLY -DPIPE_HELPERS"
 
-if [ $# -gt 0 ]; then
-  echo "mutants: unknown target $1"
-  echo "MUTANTS FAIL"
-  exit 1
-fi
+# Lane rules for lane 90, with 16 of the 160 edges of a reset overlap
+fresh_rules="-DTX_RESET_LENGTH -DCORE_RESET_LENGTH -DCLOCK_RATE=2 -DFLASH_PROTOCOL -DFUNCTIONAL_MODE -DRESET_OVERLAP=16"
 
-# Lane 96 and 104: flash gate held open
-prove lane96 rtl/stb_lane.sv \
+# Lane 90, sending kept through a tx reset, and two bad FIFOs for its checks
+sending_kept='s/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/'
+sending_set='s/^      sending <= enough;$/      sending <= 1'"'"'b1;/'
+no_drain='s/^      pop = present;$/      pop = 1'"'"'b0;/'
+
+target=${1:-all}
+case $target in
+  all) ;;
+  lane90)
+    # Check that no stray word leaves the head after a tx reset before a first word
+    pair fresh_head none none "$fresh_rules -DFRESH_HEAD" stub rtl &&
+      search fresh_head 60 300 && reach fresh_head 1500
+    fresh_ok=$?
+    verdict CHECK fresh_head $fresh_ok
+    reduce=no
+    refute_unit fresh_drain pair_search fresh_drain rtl/stb_lane_pattern_fifo.sv "$no_drain" \
+      "$fresh_rules -DFRESH_HEAD -DFRESH_ON_GATE -DNO_COMPARE" stub rtl 200 1200 || status=1
+    reduce=yes
+
+    # Prove lane 90 where no stray word leaves, and fail a FIFO that sets sending too soon
+    pair lane90 rtl/stb_lane_pattern_fifo.sv "$sending_kept" "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl &&
+      closed lane90
+    verdict MUTANT lane90 $(($? + fresh_ok))
+    reduce=no
+    refute_unit fresh_link pair_search fresh_link rtl/stb_lane_pattern_fifo.sv "$sending_set" \
+      "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl 120 600 || status=1
+    if [ $status -eq 0 ]; then
+      echo "MUTANTS PASS"
+    else
+      echo "MUTANTS FAIL"
+    fi
+    exit $status ;;
+  *)
+    echo "mutants: unknown target $target"
+    echo "MUTANTS FAIL"
+    exit 1 ;;
+esac
+
+# Lane 95 and 108: flash gate held open
+prove lane95 rtl/stb_lane.sv \
   's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable(1'"'"'b1)/' -DHELD_SETTINGS || status=1
-prove lane104 rtl/stb_lane.sv \
+prove lane108 rtl/stb_lane.sv \
   's/\.enable((pb_valid \& pb_first) | ~core_reset_n)/.enable((pb_valid \& pb_first) | 1'"'"'b1)/' \
   -DHELD_SETTINGS || status=1
 
-# Lane 92, the FIFO writes when no word is valid
-refute lane92 rtl/stb_lane_pattern_fifo.sv \
+# Lane 91, the FIFO writes when no word is valid
+refute lane91 rtl/stb_lane_pattern_fifo.sv \
   's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' \
   -DHELD_SETTINGS || status=1
 
-# Pattern FIFO: no pattern read outside write_valid, and lane 92 caught
+# Pattern FIFO: no pattern read outside write_valid, and lane 91 caught
 fifo_unit fifo_write ""
 fifo_ok=$?
 verdict CHECK fifo_write $fifo_ok
-refute_unit fifo_lane92 fifo_unit fifo_lane92 \
+refute_unit fifo_lane91 fifo_unit fifo_lane91 \
   's/^  assign written = write_valid \& ~dropped;/  assign written = ~write_valid \& ~dropped;/' || status=1
 
 # Tracker: group 0 reads no headroom, in the lane's and the mutant's step logic
@@ -519,14 +577,17 @@ refute_unit core_lane2 pair_search core_lane2 rtl/stb_lane_expander.sv \
   "$core -DTRACKER_LINK" model observer 24 600 || status=1
 reduce=yes
 
-# Lane 90 and 105: a tx reset that starts as the core reset ends clears the read pointer alone
-trace lane90_trace rtl/stb_lane_pattern_fifo.sv 's/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/' 16 0
-verdict CHECK lane90_trace $?
-trace lane105_trace rtl/stb_lane_pattern_fifo.sv \
-  's/^    if (!tx_rst_n \&\& !core_notice_n) begin$/    if (!tx_rst_n \&\& 1'"'"'b0) begin/' 15 1
-verdict CHECK lane105_trace $?
-trace_same lane90_same 16 0 || status=1
-trace_same lane105_same 15 1 || status=1
+# Old read pointer clear against the lane: a tx reset that starts as the core reset
+# ends leaves an old first word at the head of the lane with the old clear
+trace fix_trace rtl/stb_lane_pattern_fifo.sv "$old_clear" 15 1
+verdict CHECK fix_trace $?
+trace_same fix_same 15 1 || status=1
+
+# Lane 98: the read pointer cleared under the notice while the write pointer is not
+# zero, which the same sequence shows
+trace lane98_trace rtl/stb_lane_pattern_fifo.sv \
+  's/^    if (!following_n \&\& write_gray_tx == 5'"'"'d0) begin$/    if (!following_n \&\& write_gray_tx != 5'"'"'d0) begin/' 15 1
+verdict CHECK lane98_trace $?
 
 if [ $status -eq 0 ]; then
   echo "MUTANTS PASS"

@@ -482,6 +482,28 @@ version it reads. Rows whose fix says "Holds" found no fault.
      - Severity
      - Fix
      - Covered by
+   * - DR-34
+     - Before the change. The lane clears the read pointer when its read
+       side sees its own reset with the core reset's notice, and the write
+       pointer when its core side sees its own reset with the ``tx_clk``
+       reset's notice. A ``tx_rst_n`` falling about three ``core_clk``
+       cycles after ``core_rst_n`` is released at the pins clears the read
+       pointer alone, the drain in the rest of the 32-cycle reset cannot
+       reach a write pointer of 31, and an old word leaves after the reset.
+       A core reset that starts just after a ``tx_clk`` reset ends clears
+       the write pointer alone. The intake FIFO was built the same way.
+     - major
+     - Fixed by the write side deciding alone and the read side following
+       its clear notice (commits ``3cd49ef`` and ``9b3524b``, section Resets
+       of the specification).
+     - Bench run ``reset_order``, built only with ``RESET_ORDER_SWEEP``
+       (``make check-reset-order``), since the sign-off build of the bench
+       with it did not end within its time limit. The sign-off runs leave
+       the sweep out. On the RTL of ``fd5ed87`` it fails with
+       ``lane 1: old word ... (first 1) sent after the tx_clk reset, before
+       the next flash`` at *k* = 1.5 cycles, and at *k* = -3 for a core
+       reset after a ``tx_clk`` reset. Its intake cases pass on that RTL too,
+       so they were never seen to fail.
    * - DR-35
      - First version. ``dose_ready`` waits for the intake's clear notice,
        which stands until the fourth ``rast_clk`` edge after the last
@@ -506,10 +528,16 @@ version it reads. Rows whose fix says "Holds" found no fault.
        lane mutants were drawn on the RTL before the change, so mutants 90
        and 105 may no longer exist under those numbers.
      - major
-     - Open. The proof units must take the new ports, the reset-order trace
-       must become a check that the lane passes, and the proofs must be run
-       again on a new draw.
-     - The mutant proof script, which fails now.
+     - Fixed for the proof units, which take the new ports (run
+       ``h_mut5``). The default target of the mutant proof script ends
+       ``MUTANTS PASS`` again, and its old trace now shows the lane with the
+       old read-pointer clear sending an old word. The new lane draw of
+       sign-off (run ``fifo_clear``) leaves survivors 90, 95, 98 and 108:
+       95 and 108 are the old 96 and 104, proved equivalent; 98 is caught by
+       ``make check-reset-order`` but not by the sign-off bench; 90 stays
+       open. The top was not drawn again.
+     - The mutant proof script (``h_mut5``), the lane's mutant check of
+       ``fifo_clear``.
    * - DR-37
      - Both versions. *Hexastyle-STB specification*, section RTL freeze,
        still names ``059efbc`` as the last commit that changed the RTL. The
@@ -518,9 +546,9 @@ version it reads. Rows whose fix says "Holds" found no fault.
        (``u_core_notice_sync`` in the lane, ``u_rast_notice`` at the top)
        and none of the clear flops.
      - minor
-     - Open. Both levels must be rebuilt from the new RTL and the section
-       must name it.
-     - ``make signoff`` on the new RTL. Not run for the second version.
+     - Fixed. The section names ``9b3524b``, and both levels were rebuilt
+       from it and signed off again (run ``fifo_clear``).
+     - The sign-off runs of ``fifo_clear``.
    * - DR-38
      - Both versions, pattern FIFO, every order of the two resets at their
        32-cycle minimum. A ``tx_clk`` reset that starts three ``core_clk``

@@ -492,10 +492,13 @@ and brings chain *c* of lane *L* out on ``scan_in[4 + 3L + c]``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``059efbc``, the last commit that changed
-``rtl/``. The routed layouts of both levels, their whole sign-off runs and
-the testbench's mutant and coverage runs were made on it. From here on an RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit ``059efbc``. Since then an RTL change needs a
+reason from a report, a review finding or a failing test. Commits ``3cd49ef``
+and ``9b3524b`` changed the pointer clear of both clock-crossing FIFOs
+(section Resets), because a search of lane mutants found an old pattern word
+sent after a ``tx_clk`` reset that starts a few cycles after a core reset
+ends. The routed layouts of both levels and their whole sign-off runs are
+made on ``9b3524b``, the last commit that changed ``rtl/``.
 
 The outline at the freeze is the following.
 

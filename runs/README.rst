@@ -58,6 +58,12 @@ Top, drc row again         sign-off   -         -         -         -          3
 Lane, leaf stitch in flow  sign-off   +6.2      0         +6.9      -          0      2,756       ``restitch_adopted``
 Top, leaf stitch in flow   sign-off   +31.4     0         +5.0      -          332    2,720       ``restitch_adopted``
 Top, its 450 drc windows   sign-off   -         -         -         -          374    -           ``restitch_adopted``
+Lane, FIFO clear, tracker   route      -         -         -         1 edge     -      -           ``fifo_clear``
+Lane, regions overlapping   sign-off   +40.8     0         +1.2      0 edges    0      2,732       ``fifo_clear``
+Lane, enable buffers out    sign-off   -         -         -         0 edges    -      -           ``fifo_clear``
+Lane, FIFO clear            sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``fifo_clear``
+Top on that lane            sign-off   +32.6     0         +7.3      0          322    2,840       ``fifo_clear``
+Top, 19 drc draws           sign-off   -         -         -         -          340    -           ``fifo_clear``
 Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``restitch_adopted``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 

@@ -184,6 +184,7 @@ module stb_tb;
   bit lane_disturbed [LANES] = '{default: 0};
   int tx_edges [LANES] = '{default: 0};
   int tx_edges_at_core_edge [LANES] = '{default: 0};
+  int tx_reset_edges [LANES] = '{default: 0};
   real first_word_time [LANES][$];
   int words_seen [LANES] = '{default: 0};
   bit fresh_only [LANES] = '{default: 0};
@@ -650,6 +651,12 @@ module stb_tb;
   for (genvar lane = 0; lane < LANES; lane++) begin : g_monitor
     always @(posedge tx_clk[lane]) begin
       tx_edges[lane]++;
+
+      // Hold the port quiet from the fourth edge of a tx_clk reset
+      tx_reset_edges[lane] = tx_rst_n[lane] ? 0 : tx_reset_edges[lane] + 1;
+      if (x_check_on && tx_reset_edges[lane] >= 4 && pat_valid[lane] !== 1'b0)
+        fail($sformatf("lane %0d: patL_valid is not 0 at edge %0d of its tx_clk reset", lane, tx_reset_edges[lane]));
+
       if (x_check_on) begin
         if ($isunknown({pat_valid[lane], pat_first[lane]}))
           fail($sformatf("lane %0d: unknown patL_valid or patL_first", lane));
@@ -2364,9 +2371,6 @@ module stb_tb;
     check_result_registers(1);
   endtask
 
-  // Leave the sweep out unless RESET_ORDER_SWEEP is defined. With it the bench
-  // module grew past what the sign-off build compiles in its time limit
-`ifdef RESET_ORDER_SWEEP
   // ------------------------------------------------------------------
   // Reset order around the clock-crossing FIFOs
 
@@ -2383,8 +2387,11 @@ module stb_tb;
     #(32.5 * tx_period);
     tx_rst_n[lane] = 1;
     close_lane_flash(lane, "tx_clk reset");
+
+    // Expect a flash whose first group is written from the third core_clk edge after
+    // the release, once the core side's two-flop copy of the reset has cleared
     for (int i = lane_queue[lane].size() - 1; i >= 0; i--)
-      if (flashes[lane_queue[lane][i]].start_cycle <= core_cycle)
+      if (flashes[lane_queue[lane][i]].start_cycle + 6 < core_cycle + 3)
         lane_queue[lane].delete(i);
     lane_sealed[lane] = 1;
     fresh_only[lane] = 1;
@@ -2581,12 +2588,40 @@ module stb_tb;
     drain(2500);
   endtask
 
+  // Release each lane's tx_clk reset alone shortly before the first group of the next
+  // flash is written, with the write pointer at 31, so that the pointer wraps to 0 just
+  // as the read side leaves its reset. The first group is written at the third or
+  // fourth core_clk edge after the release, so the flash must arrive whole.
+  task automatic tx_reset_before_flash(real lead);
+    int tail_id;
+    fill_pattern_tail(31, tail_id);
+    plan(random_flash(0));
+    while (flash_rdy !== 1'b1)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    note($sformatf("tx_clk resets released %0.2f cycles before the first group of the next flash is written", lead));
+
+    // Start reading in cycle c + 41, so the first group is written at edge c + 47
+    go_at_cycle = core_cycle + 40;
+    go_mode = GO_AT;
+    fork
+      begin
+        for (int lane = 0; lane < LANES; lane++)
+          fork
+            automatic int reset_lane = lane;
+            tx_reset_after(reset_lane, (46.5 - 32.5 - lead - real'(reset_lane) / 16.0) * core_period);
+          join_none
+        wait fork;
+      end
+    join
+    go_mode = GO_OFF;
+    drain(2500);
+  endtask
+
   task automatic run_reset_order();
     note("tx_clk reset after a core reset, k = 0 to 4 in quarter cycles and 5 to 10, lanes 1/16 cycle apart");
-    for (int quarter = 0; quarter <= 16; quarter++)
-      tx_reset_after_core(real'(quarter) / 4.0);
-    for (int k = 5; k <= 10; k++)
-      tx_reset_after_core(real'(k));
+    for (int step = 0; step <= 22; step++)
+      tx_reset_after_core(step <= 16 ? real'(step) / 4.0 : real'(step - 12));
     note("core reset after the tx_clk resets, k = -3 to 10, lanes a quarter cycle apart");
     for (int k = -3; k <= 10; k++)
       core_reset_after_tx(k);
@@ -2599,10 +2634,11 @@ module stb_tb;
     note("core and rast_clk resets released together");
     for (int step = 0; step < 8; step++)
       release_together(real'(step) * rast_period / 8.0);
+    note("tx_clk resets alone, released 2.25 to 3.75 cycles before the first group of a flash at write pointer 31");
+    for (int step = 0; step < 4; step++)
+      tx_reset_before_flash(2.25 + 0.5 * real'(step));
     check_result_registers(1);
   endtask
-
-`endif
 
   // ------------------------------------------------------------------
   // Check the end of the run
@@ -2675,41 +2711,50 @@ module stb_tb;
     power_up(test_name == "resets_all");
     check_reset_registers(1);
 
-    case (test_name)
-      "workload": run_workload();
-      "random": run_random();
-      "resets": begin
-        run_reset_core();
-        run_reset_rast_ctl();
-        run_reset_tx();
-        run_reset_staggered();
-`ifdef RESET_ORDER_SWEEP
-        run_reset_order();
-`endif
-      end
-      "resets_all": run_reset_all();
-      "review": begin
-        run_review();
-        run_start_meets_write();
-      end
-      "cases": begin
-        run_cases();
-        run_tick_edge();
-        run_result_meets_access();
-        run_short_tick();
-      end
-      "txstop": begin
-        run_reset_tx_early();
-        run_tx_pause();
-        run_tx_stop();
-      end
-      "flashlast": run_single();
-      "headroom": run_headroom();
-`ifdef RESET_ORDER_SWEEP
-      "reset_order": run_reset_order();
-`endif
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Give each part of a test a statement of its own. The simulator inlines every task
+    // and compiles each top-level statement of this block as one C++ coroutine, and a
+    // single case statement over all tests took the C++ compiler more than an hour.
+    if (!(test_name inside {"workload", "random", "resets", "resets_all", "review", "cases", "txstop",
+                            "flashlast", "headroom", "reset_order"}))
+      fail($sformatf("unknown test %s", test_name));
+    if (test_name == "workload")
+      run_workload();
+    if (test_name == "random")
+      run_random();
+    if (test_name == "resets")
+      run_reset_core();
+    if (test_name == "resets")
+      run_reset_rast_ctl();
+    if (test_name == "resets")
+      run_reset_tx();
+    if (test_name == "resets")
+      run_reset_staggered();
+    if (test_name == "resets_all")
+      run_reset_all();
+    if (test_name == "review")
+      run_review();
+    if (test_name == "review")
+      run_start_meets_write();
+    if (test_name == "cases")
+      run_cases();
+    if (test_name == "cases")
+      run_tick_edge();
+    if (test_name == "cases")
+      run_result_meets_access();
+    if (test_name == "cases")
+      run_short_tick();
+    if (test_name == "txstop")
+      run_reset_tx_early();
+    if (test_name == "txstop")
+      run_tx_pause();
+    if (test_name == "txstop")
+      run_tx_stop();
+    if (test_name == "flashlast")
+      run_single();
+    if (test_name == "headroom")
+      run_headroom();
+    if (test_name == "resets" || test_name == "reset_order")
+      run_reset_order();
 
     final_checks();
     finish_run();

@@ -103,6 +103,13 @@ module lane_pair (
   // Keep the flash protocol and the reset rules of the top
   lane_flash_rules u_flash_rules (.*);
 
+`ifdef FRESH_LEVEL
+  // Counters of the reset rules, which the helpers of fresh_head read
+  logic [5:0] rules_tx_held;
+  logic [2:0] rules_tx_lead;
+  logic       rules_tx_last;
+
+`endif
   lane_reset_rules u_reset_rules (.*);
 
 `ifdef TRACE_WORDS
@@ -327,11 +334,16 @@ module lane_pair (
 `ifdef FRESH_ASSUMED
   `define FRESH_WATCH
 `endif
+`ifdef FRESH_LEVEL
+  `define FRESH_WATCH
+`endif
 
 `ifdef FRESH_WATCH
 `ifdef FRESH_ON_GATE
+  `define FRESH_LANE gate
   `define FRESH_FIFO gate.u_pattern_fifo
 `else
+  `define FRESH_LANE gold
   `define FRESH_FIFO gold.u_pattern_fifo
 `endif
 
@@ -355,11 +367,15 @@ module lane_pair (
   always_comb begin
     assert (!stray_pop);
   end
-`else
+`elsif FRESH_ASSUMED
   always_comb begin
     assume (!stray_pop);
   end
 `endif
+`endif
+
+`ifdef FRESH_LEVEL
+`include "fresh_rules.svh"
 `endif
 
 `ifdef FRESH_LINK

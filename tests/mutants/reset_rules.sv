@@ -7,6 +7,12 @@ module lane_reset_rules (
   input core_rst_n,
   input tx_clk,
   input tx_rst_n
+`ifdef FRESH_LEVEL
+  ,
+  output [5:0] rules_tx_held,
+  output [2:0] rules_tx_lead,
+  output       rules_tx_last
+`endif
 );
 
   // Keep the inputs of the previous step
@@ -108,6 +114,14 @@ module lane_reset_rules (
     if (both_last && !both)
       assume (both_edges >= `RESET_OVERLAP);
   end
+`endif
+
+`ifdef FRESH_LEVEL
+  // Show the tx reset count and the tx_clk lead, this step's edge included, to the
+  // helper invariants of fresh_head
+  assign rules_tx_held = tx_held;
+  assign rules_tx_lead = tx_lead;
+  assign rules_tx_last = tx_rst_last;
 `endif
 
 `ifdef CORE_CLOCK_ONLY

@@ -204,6 +204,7 @@ setundef -zero -init
 clk2fflogic
 setundef -undriven -zero
 opt -fast
+write_rtlil $dir/pair.il
 techmap
 opt -fast
 dffunmap
@@ -255,7 +256,7 @@ induct() {
 
 # Prove a built unit by property-directed reachability: name, seconds
 reach() {
-  timeout $(($2 + 60)) yosys-abc -c "read_aiger $out/$1/reduced.aig; pdr -T $2" > "$out/$1/prove.log" 2>&1
+  timeout $(($2 + 60)) yosys-abc -c "read_aiger $out/$1/reduced.aig; orpos; pdr -T $2" > "$out/$1/prove.log" 2>&1
   tail -1 "$out/$1/prove.log" | sed "s/^/mutants: $1:   /"
   grep -q '^Property proved' "$out/$1/prove.log"
 }
@@ -269,6 +270,40 @@ closed() {
   timeout 900 yosys-abc -c "read_aiger $out/$1/reduced.aig; iprove" > "$out/$1/prove.log" 2>&1
   tail -1 "$out/$1/prove.log" | sed "s/^/mutants: $1:   /"
   grep -q '^UNSATISFIABLE' "$out/$1/prove.log"
+}
+
+# Prove a built unit by induction of length one in Yosys, with its base case from
+# the start of zeros: name
+inductive() {
+  timeout 900 yosys -q -l "$out/$1/induct.log" -p "read_rtlil $out/$1/pair.il; sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 1" > /dev/null 2>&1
+  grep -E 'Induction step|FAIL|failed' "$out/$1/induct.log" | tail -1 | sed "s/^/mutants: $1:   /"
+  grep -q 'Induction step proven: SUCCESS' "$out/$1/induct.log"
+}
+
+# Build one level of the helper invariants of fresh_head on the lane, or on a lane
+# with a changed pattern FIFO: name, level, method (inductive or reach), sed change
+# or none, more defines
+fresh_level() {
+  if [ "$4" = none ]; then
+    pair "$1" none none "$fresh_rules -DFRESH_LEVEL=$2 -DNO_COMPARE $5" stub rtl || return 1
+  else
+    pair "$1" rtl/stb_lane_pattern_fifo.sv "$4" "$fresh_rules -DFRESH_LEVEL=$2 -DFRESH_ON_GATE -DNO_COMPARE $5" stub rtl || return 1
+  fi
+  case $3 in
+    inductive) inductive "$1" ;;
+    *) reach "$1" 900 ;;
+  esac
+}
+
+# Prove one level and fail it on its bad FIFO: level, name, method, sed change, more defines
+fresh_check() {
+  fresh_level "$2" "$1" "$3" none "${5:-}"
+  result=$?
+  verdict CHECK "$2" $result
+  fresh_ok=$((fresh_ok + result))
+  reduce=no
+  refute_unit "$2_bad" fresh_level "$2_bad" "$1" reach "$4" "${5:-}" || status=1
+  reduce=yes
 }
 
 # Copy the tracker with a second step logic beside the first: file, sed change of the
@@ -475,27 +510,42 @@ sending_kept='s/^    if (!tx_rst_n)$/    if (!1'"'"'b1)/'
 sending_set='s/^      sending <= enough;$/      sending <= 1'"'"'b1;/'
 no_drain='s/^      pop = present;$/      pop = 1'"'"'b0;/'
 
+# Bad FIFOs for the helper levels of fresh_head: a read pointer copy in binary, a
+# flash that goes on after a drop, a read side that never sees the clear notice, a
+# read pointer cleared under the notice before the write pointer copy is zero, and
+# no first-of-flash flag in the entries
+binary_read='s/^      read_gray <= read_next ^ (read_next >> 1);$/      read_gray <= read_next;/'
+no_hold='s/^  assign dropped = write_valid \& (full | ~tx_notice_n | (dropping \& ~write_first));$/  assign dropped = write_valid \& (full | ~tx_notice_n);/'
+no_notice='s/^    \.d(clear_notice_n),$/    .d(1'"'"'b1),/'
+early_clear='s/^    if (!following_n \&\& write_gray_tx == 5'"'"'d0) begin$/    if (!following_n \&\& write_gray_tx != 5'"'"'d0) begin/'
+no_first='s/^      word <= {write_first, write_pattern};$/      word <= {1'"'"'b0, write_pattern};/'
+
+# Lane 90: prove fresh_head one helper level at a time, each level with the levels
+# below it assumed and failed on a FIFO that breaks it, then the lane against the
+# mutant where fresh_head holds, and fail a FIFO that sets sending too soon
+lane90_checks() {
+  fresh_ok=0
+  fresh_check 1 fresh_gray inductive "$binary_read"
+  fresh_check 2 fresh_quiet reach "$no_hold"
+  fresh_check 3 fresh_notice reach "$no_notice"
+  fresh_check 4 fresh_order inductive "$early_clear"
+  fresh_check 5 fresh_backlog inductive "$no_drain"
+  fresh_check 6 fresh_head inductive "$no_first" -DFRESH_HEAD
+
+  pair lane90 rtl/stb_lane_pattern_fifo.sv "$sending_kept" "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl &&
+    closed lane90
+  verdict MUTANT lane90 $(($? + fresh_ok))
+  reduce=no
+  refute_unit fresh_link pair_search fresh_link rtl/stb_lane_pattern_fifo.sv "$sending_set" \
+    "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl 120 600 || status=1
+  reduce=yes
+}
+
 target=${1:-all}
 case $target in
   all) ;;
   lane90)
-    # Check that no stray word leaves the head after a tx reset before a first word
-    pair fresh_head none none "$fresh_rules -DFRESH_HEAD" stub rtl &&
-      search fresh_head 60 300 && reach fresh_head 1500
-    fresh_ok=$?
-    verdict CHECK fresh_head $fresh_ok
-    reduce=no
-    refute_unit fresh_drain pair_search fresh_drain rtl/stb_lane_pattern_fifo.sv "$no_drain" \
-      "$fresh_rules -DFRESH_HEAD -DFRESH_ON_GATE -DNO_COMPARE" stub rtl 200 1200 || status=1
-    reduce=yes
-
-    # Prove lane 90 where no stray word leaves, and fail a FIFO that sets sending too soon
-    pair lane90 rtl/stb_lane_pattern_fifo.sv "$sending_kept" "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl &&
-      closed lane90
-    verdict MUTANT lane90 $(($? + fresh_ok))
-    reduce=no
-    refute_unit fresh_link pair_search fresh_link rtl/stb_lane_pattern_fifo.sv "$sending_set" \
-      "$fresh_rules -DFRESH_ASSUMED -DFRESH_LINK" stub rtl 120 600 || status=1
+    lane90_checks
     if [ $status -eq 0 ]; then
       echo "MUTANTS PASS"
     else
@@ -588,6 +638,8 @@ trace_same fix_same 15 1 || status=1
 trace lane98_trace rtl/stb_lane_pattern_fifo.sv \
   's/^    if (!following_n \&\& write_gray_tx == 5'"'"'d0) begin$/    if (!following_n \&\& write_gray_tx != 5'"'"'d0) begin/' 15 1
 verdict CHECK lane98_trace $?
+
+lane90_checks
 
 if [ $status -eq 0 ]; then
   echo "MUTANTS PASS"

@@ -496,10 +496,9 @@ version it reads. Rows whose fix says "Holds" found no fault.
      - Fixed by the write side deciding alone and the read side following
        its clear notice (commits ``3cd49ef`` and ``9b3524b``, section Resets
        of the specification).
-     - Bench run ``reset_order``, built only with ``RESET_ORDER_SWEEP``
-       (``make check-reset-order``), since the sign-off build of the bench
-       with it did not end within its time limit. The sign-off runs leave
-       the sweep out. On the RTL of ``fd5ed87`` it fails with
+     - The reset order sweep, which ends bench run ``resets`` and runs
+       alone in ``make check-reset-order`` (``+test=reset_order``, run
+       ``h_sweep``). On the RTL of ``fd5ed87`` it fails with
        ``lane 1: old word ... (first 1) sent after the tx_clk reset, before
        the next flash`` at *k* = 1.5 cycles, and at *k* = -3 for a core
        reset after a ``tx_clk`` reset. Its intake cases pass on that RTL too,
@@ -533,11 +532,12 @@ version it reads. Rows whose fix says "Holds" found no fault.
        ``MUTANTS PASS`` again, and its old trace now shows the lane with the
        old read-pointer clear sending an old word. The new lane draw of
        sign-off (run ``fifo_clear``) leaves survivors 90, 95, 98 and 108:
-       95 and 108 are the old 96 and 104, proved equivalent; 98 is caught by
-       ``make check-reset-order`` but not by the sign-off bench; 90 stays
-       open. The top was not drawn again.
-     - The mutant proof script (``h_mut5``), the lane's mutant check of
-       ``fifo_clear``.
+       95 and 108 are the old 96 and 104, proved equivalent, and 90 stays
+       open. Lane 98 is caught by the reset order sweep, which ends bench
+       run ``resets`` since run ``h_sweep``, and so are the new top
+       survivors 3 and 16 of the top's draw in ``fifo_clear``.
+     - The mutant proof script (``h_mut5``), the mutant checks of
+       ``fifo_clear`` and ``h_sweep``.
    * - DR-37
      - Both versions. *Hexastyle-STB specification*, section RTL freeze,
        still names ``059efbc`` as the last commit that changed the RTL. The

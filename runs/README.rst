@@ -65,14 +65,18 @@ Lane, FIFO clear            sign-off   +41.5     0         +4.9      0 edges    
 Top on that lane            sign-off   +32.6     0         +7.3      0          322    2,840       ``fifo_clear``
 Top, 19 drc draws           sign-off   -         -         -         -          340    -           ``fifo_clear``
 Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``restitch_adopted``
+Lane, sweep in the bench   sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``sweep_bench``
+Top, sweep in the bench    sign-off   +32.6     0         +7.3      0          322    2,840       ``sweep_bench``
+Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``sweep_bench``
+Top, its 450 drc windows   sign-off   -         -         -         -          364    -           ``sweep_bench``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
 standard-cell areas. The lane row lists routing cells over capacity from a
 trial global route in place of an overflow figure. Hold after the clock tree
-is the worst over the corners loaded; the sign-off rows give the fast
-corner. The top's DRC markers (350 on an earlier layout, 190 to 398 a draw
-on the release layout, 164 to 374 on the leaf stitch layout, the most in the
-row) are M4 spacing at the banks' own pin edges. The trial rows are builds
-that the flow does not use.
+is the worst over the corners loaded; the sign-off rows give the fast corner.
+The top's DRC markers (350 on an earlier layout, 190 to 398 a draw on the
+release layout, 164 to 374 on the leaf stitch layout, 172 to 364 on the layout
+of ``fifo_clear``, the most in the row) are M4 spacing at the banks' own pin
+edges. The trial rows are builds that the flow does not use.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -69,6 +69,7 @@ Lane, sweep in the bench   sign-off   +41.5     0         +4.9      0 edges    0
 Top, sweep in the bench    sign-off   +32.6     0         +7.3      0          322    2,840       ``sweep_bench``
 Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``sweep_bench``
 Top, its 450 drc windows   sign-off   -         -         -         -          364    -           ``sweep_bench``
+Top, clean make signoff    sign-off   +32.6     0         +7.3      0          322    2,840       ``sweep_bench``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are

@@ -3,7 +3,8 @@ Reset order sweep in the sign-off bench
 
 Run ``sweep_bench`` brings the reset order sweep into the bench that the
 sign-off command runs, answers the survivors that it left, and signs off the
-layouts of ``ac809ae`` again with that bench. It also checks the drc windows
+layouts of ``ac809ae`` again with that bench, last by ``make signoff`` from a
+clean checkout. It also checks the drc windows
 that run ``fifo_clear`` left unchecked, and repeats the hand-off views, the
 clock offset table and the proof of the routed top on these layouts. The RTL
 and the layouts are those of ``fifo_clear``.
@@ -137,5 +138,22 @@ it did on the earlier layout::
 so the routed top stays unproved with the control rule on, as in run
 ``equivalence_crossings``.
 
-Not run: a ``make signoff`` from a clean checkout, which rebuilds both levels.
-The layouts were built by the flow of ``ac809ae`` in run ``fifo_clear``.
+Clean checkout
+--------------
+
+``make signoff`` ran from a clean checkout of ``c261063`` from 00:20 to 01:05
+UTC on 2026-12-25, beside the root folder of the locked limits. It rebuilt
+both levels from synthesis to GDS in about five minutes, and the final layouts
+equal those signed off above byte for byte (lane ``final.def``
+``01e7689ff66e637c``, top ``2fd6c9280e3f5c3b``). The sign-off runs and the own
+scripts gave the same verdicts and figures::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS stb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN stb_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+    signoff: every level and script passed
+
+    real    45m19.367s
+
+Its drc runs used the default seed only, as a whole run does. The other
+windows were covered by the draws above on the same layout.

@@ -143,7 +143,8 @@ check-stitch-faults: $(LANE_BUILD)/cts.odb
 	PNR='$(PNR)' PLATFORM_DIR='$(LANE_PLATFORM)' LANE_NETLIST='$(LANE_NETLIST)' LANE_FUNC_SDC='$(LANE_FUNC_SDC)' \
 	  tests/scan/stitch_faults.sh $(LANE_BUILD)
 
-# Run the lane's ECO with an output that cannot meet setup, which must stop it
+# Run the lane's ECO on copies with an output that cannot meet setup and with
+# a scan enable edge over the slew limit, each of which must stop it
 check-eco-fault: $(LANE_BUILD)/route.odb
 	PNR='$(PNR)' PLATFORM_DIR='$(LANE_PLATFORM)' LANE_NETLIST='$(LANE_NETLIST)' LANE_FUNC_SDC='$(LANE_FUNC_SDC)' \
 	  tests/eco/eco_fault.sh $(LANE_BUILD)

@@ -28,11 +28,18 @@ foreach clock {core_clk tx_clk} {
 report_clock_trees balanced $reports/eco_clocks.rpt
 set timing [report_stage_timing balanced $reports/eco_timing.rpt]
 
-# Count the slew, capacitance and fanout violations
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set limits [sta::redirect_string_end]
-set limit_faults [regexp -all -line {\(VIOLATED\)} $limits]
+# Count the slew, capacitance and fanout violations. In function mode case
+# analysis holds the scan enable at 0, and the timer then reads no slew on
+# its tree, so the enable is let free while the check runs.
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set count [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+set limit_faults [limit_violations]
 puts "eco: [dict get $timing wns] ps WNS, [dict get $timing hold] ps hold, $limit_faults limit violations"
 
 # Repair what extraction shows, then route only the touched nets again.
@@ -48,7 +55,9 @@ if {$worst_setup < 15 || [dict get $timing hold] < 0 || $limit_faults > 0 || $re
   set repaired 1
   remove_fillers
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   # Repair setup with 15 ps in hand, since sign-off's extraction read the
   # pattern outputs up to 11 ps worse than this one
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
@@ -111,6 +120,11 @@ puts [format "eco: final worst setup %.1f ps against the repair's 15 ps margin, 
   $final_setup [dict get $final hold]]
 if {$final_setup < 0 || [dict get $final hold] < 0} {
   error "eco: the final layout misses setup or hold"
+}
+set final_limits [limit_violations]
+puts "eco: final layout, $final_limits slew, capacitance and fanout violations with the scan enable free"
+if {$final_limits > 0} {
+  error "eco: the final layout breaks $final_limits slew, capacitance or fanout limits"
 }
 set figures [design_figures]
 puts [format "eco: %d cells, %.1f um2, %.1f%% utilization" \

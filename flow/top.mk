@@ -28,7 +28,7 @@ TOP_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_OUT) NUM_CORES=$
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB)
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top eco-top gds-top sram-access image-top \
-  image-top-routed check-floorplan check-floorplan-final check-stage-faults
+  image-top-routed check-floorplan check-floorplan-final check-stage-faults check-top-eco-fault
 
 floorplan-top: $(TOP_OUT)/floorplan.odb
 place-top: $(TOP_OUT)/place.odb
@@ -205,3 +205,9 @@ check-floorplan-final: $(TOP_OUT)/final.def $(BUILD)/stb_lane/final.def
 check-stage-faults: $(TOP_OUT)/place.odb
 	PNR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(TOP_NETLIST) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) \
 	  tests/floorplan/stage_faults.sh $(TOP_OUT)
+
+# Run the top's ECO on copies with an output that cannot meet setup and with a
+# scan enable net that no buffer can drive, each of which must stop it
+check-top-eco-fault: $(TOP_OUT)/route.odb
+	PNR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(TOP_NETLIST) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+	  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) tests/eco/top_eco_fault.sh $(TOP_OUT)

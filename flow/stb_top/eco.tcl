@@ -48,7 +48,11 @@ if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || [dict get $shif
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer M7 -droute_time_limit 1800 -verbose 1
-  puts "eco: [drc_marker_count $reports/eco_drc.rpt] violations after routing again"
+  set markers [drc_marker_count $reports/eco_drc.rpt]
+  puts "eco: $markers violations after routing again"
+  if {$markers > 0} {
+    error "eco: $markers violations left by the router"
+  }
   fill_rows
 }
 puts "eco: repaired $repaired"
@@ -69,10 +73,22 @@ read_spef -corner SS $results/final.spef
 read_spef -corner FF $results/final.spef
 check_constraints
 report_top_clocks final $reports/final_clocks.rpt
-report_stage_timing final $reports/final_timing.rpt
-puts "eco: [limit_violations] limit violations"
+set final [report_stage_timing final $reports/final_timing.rpt]
+set final_limits [limit_violations]
+puts "eco: $final_limits limit violations"
 read_sdc_checked $::env(SHIFT_SDC_FILE)
-report_stage_timing "final shift" $reports/final_shift_timing.rpt
+set final_shift [report_stage_timing "final shift" $reports/final_shift_timing.rpt]
+read_sdc_checked $::env(SDC_FILE)
+
+# Stop on a miss that the repair left, as the first check above judges it
+puts [format "eco: final layout, WNS %.1f ps, hold %.1f ps, shift hold %.1f ps, %d limit violations" \
+  [dict get $final wns] [dict get $final hold] [dict get $final_shift hold] $final_limits]
+if {[dict get $final wns] < 0 || [dict get $final hold] < 0 || [dict get $final_shift hold] < 0} {
+  error "eco: the final layout misses setup or hold"
+}
+if {$final_limits > 0} {
+  error "eco: the final layout breaks $final_limits slew, capacitance or fanout limits"
+}
 set figures [design_figures]
 puts [format "eco: %d cells, %.1f um2, %.1f%% utilization" \
   [dict get $figures cells] [dict get $figures cell_area] [dict get $figures utilization]]

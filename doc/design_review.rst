@@ -78,9 +78,13 @@ First round
      - Latency budgeted per level (specification, section Clock latency
        budget), and hold repair on top-to-lane bits counted in the
        hold-buffer cap.
-     - Clock targets script (``tests/targets``) on the routed layouts: lane
-       flops 209 to 242 ps after the lane pin, skew across the hierarchy
-       45.5 ps. Top sinks at 389 ps still miss their 350 ps cap (open).
+     - Clock targets script (``tests/targets``) on the final layouts of run
+       ``sweep_bench``: top ``core_clk`` sinks at most 328.2 ps and
+       ``rast_clk`` sinks at most 267.1 ps against the 350 ps cap, lane
+       flops at most 380.0 ps against 595 ps, ``core_clk`` across the
+       hierarchy 285.6 to 380.0 ps (94.4 ps). The first routed layouts had
+       top sinks at 389 ps, which the top's trunk redesign closed (run
+       ``stb_top_clock_trunk``).
    * - DR-08
      - Two rows of 40 um bumps put all SRAM power on one row, and the top
        reads 2.8 to 5.8% drop against its share.
@@ -94,8 +98,10 @@ First round
        bits arrive 40 ps apart around the capture edge.
      - minor
      - Every crossing bound is at most 0.8 ns.
-     - Sign-off checks ``sdc`` and ``slack``. The crossing skew report is
-       open until the routed top exists.
+     - Sign-off checks ``sdc`` and ``slack`` on the final layouts of run
+       ``sweep_bench``, where every crossing bound is timed on extracted
+       wires and met. No report of the skew between the bits of one
+       pointer was made: the bound alone keeps them inside 0.8 ns.
    * - DR-10
      - The last groups reach the FIFO at cycles 258 to 261, so a gate closed
        at 256 loses 32 beams and the profile.
@@ -171,9 +177,12 @@ Second round
      - major
      - One window of 320 to 420 ps for every ``core_clk`` sink at both
        levels, with the lane's internal budget derived from it.
-     - Clock targets script on the routed layouts: lane flops 388 to 389 ps
-       from the top's root, 45.5 ps across the hierarchy. The top sinks miss
-       the window at 389 ps (open).
+     - Clock targets script on the final layouts of run ``sweep_bench``:
+       ``core_clk`` sinks at 285.6 to 380.0 ps, 94.4 ps across the
+       hierarchy. The window sits up to 7.5 ps earlier than the
+       specification plans (top sinks from 285.6 ps against 290 ps, lane
+       flops from 322.5 ps against 330 ps), which the README lists as a
+       weakness.
 
 Floorplan change
 ----------------
@@ -564,9 +573,12 @@ version it reads. Rows whose fix says "Holds" found no fault.
        resolved late at random inside its bound) left no pointer pair apart
        and sent no word from before a ``tx_clk`` reset. The RTL before the
        change failed it once (write pointer 31, read pointer 30).
-     - Not covered. The trial is not one of the project's checks, and
-       bench runs ``resets`` and ``resets_all`` reach only the tx resets
-       alone and 8 cycles late.
+     - Bench run ``resets``, which ends with the reset order sweep (run
+       ``h_sweep``), and ``make check-reset-order`` with other clock phases:
+       the ``tx_clk`` resets from 3 cycles before to 10 cycles after the
+       core reset's release, in quarter cycles near it. Offsets further
+       apart, which the trial reached, are not covered, and the trial
+       itself is not one of the project's checks.
    * - DR-39
      - Second version, intake. A ``rast_clk`` reset of exactly 8 cycles
        that ends together with a long core reset gives 8 requests, the first
@@ -627,8 +639,9 @@ version it reads. Rows whose fix says "Holds" found no fault.
        one, so the count of first stages is unchanged.
      - none
      - Holds.
-     - Scan shift simulation and the floorplan check on a rebuilt layout.
-       Not run on the new RTL.
+     - Scan shift simulation and the floorplan check on the final layouts
+       of run ``sweep_bench``, built from this RTL: both pass at both
+       levels.
    * - DR-44
      - Both versions. Nothing in the RTL reads the removed lane core notice
        or the top's ``rast_clk`` notice, and ``rast_reset_n`` no longer
@@ -637,5 +650,5 @@ version it reads. Rows whose fix says "Holds" found no fault.
        old port (DR-36).
      - none
      - Holds.
-     - Sign-off check ``crossings`` on the new netlist. Not run on the new
-       RTL.
+     - Sign-off check ``crossings`` on the netlists of run
+       ``sweep_bench``, built from this RTL: passes at both levels.

@@ -304,7 +304,13 @@ are listed as weaknesses in the README.
        210 to 250 ps. It also says that no lane pin is padded (DR-21).
      - Clock targets script on the closing build (top sinks 296.3 to
        327.2 ps, lane flops 337.4 to 381.3 ps, lane skew 43.9 ps,
-       ``rast_clk`` 219.3 to 241.7 ps; run ``stb_top_clock_trunk``).
+       ``rast_clk`` 219.3 to 241.7 ps; run ``stb_top_clock_trunk``). On the
+       final layouts of run ``sweep_bench`` the top sinks arrive at 285.6 to
+       328.2 ps and the lane flops at 322.5 to 380.0 ps, up to 7.5 ps before
+       the planned figures, with 94.4 ps across the hierarchy; the lane skew
+       reads 57.5 ps from the top and ``rast_clk`` 230.7 to 267.1 ps. Each
+       is inside the requirements' limits but off the plan, and the README
+       lists them as a weakness.
    * - DR-23
      - The top's stage digests left out ``flow/lib/scan.tcl``, so a trial
        build kept the old chain order while the lane took the new one.

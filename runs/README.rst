@@ -70,6 +70,11 @@ Top, sweep in the bench    sign-off   +32.6     0         +7.3      0          3
 Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``sweep_bench``
 Top, its 450 drc windows   sign-off   -         -         -         -          364    -           ``sweep_bench``
 Top, clean make signoff    sign-off   +32.6     0         +7.3      0          322    2,840       ``sweep_bench``
+Lane, ECO stage faults     ECO        -319.5    -         -         -          -      -           ``eco_stops``
+Top, ECO stage faults      ECO        -251.4    -         -         -          -      -           ``eco_stops``
+Top, drc row again         sign-off   -         -         -         -          322    -           ``eco_stops``
+Lane, ECO stops, clean     sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``eco_stops``
+Top, ECO stops, clean      sign-off   +32.6     0         +7.3      0          322    2,840       ``eco_stops``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
@@ -79,5 +84,6 @@ is the worst over the corners loaded; the sign-off rows give the fast corner.
 The top's DRC markers (350 on an earlier layout, 190 to 398 a draw on the
 release layout, 164 to 374 on the leaf stitch layout, 172 to 364 on the layout
 of ``fifo_clear``, the most in the row) are M4 spacing at the banks' own pin
-edges. The trial rows are builds that the flow does not use.
+edges. The trial rows are builds that the flow does not use. The ECO fault rows give
+the worst setup of the late output case, whose stage stopped as it must.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

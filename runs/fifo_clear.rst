@@ -84,7 +84,8 @@ Trial, buffers in the regions, tracker at      no edge over capacity; ECO +15.2 
 
 The flow's own limit check reads no slew on ``scan_en``, because case
 analysis holds it constant there. Sign-off reads it. That gap stays: the
-flow still cannot see a slow enable tree.
+flow still cannot see a slow enable tree. (Run ``eco_stops`` later closed it
+in the lane's ECO stage.)
 
 Sign-off
 --------

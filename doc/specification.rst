@@ -439,7 +439,13 @@ banks whose pins face it) has its own tap on the center buffer, so that no
 column tree crosses a bank pair. A bank hangs on the tap of the column that
 its clock pin faces. Below the taps the trees are built by the tree builder,
 and every branch (a clock gate with its registers, a bank, or the free
-registers of a column) is padded to the latest branch of its clock.
+registers of a column) is padded to the latest branch of its clock. The
+padding comes in whole buffers and is judged on estimated wires, so on the
+routed layout the ECO stage brings each padded or gated branch of
+``core_clk`` and ``rast_clk`` into its clock's window below: a branch past
+the high end has its padding buffers, from the tap down, and then its clock
+gate moved to a faster threshold flavour, and a branch before the low end
+has its padding buffers moved to a slower flavour and then sized down.
 
 Every ``core_clk`` sink at both levels must arrive inside one 100 ps window at
 SS with the late derate, so that the skew across the hierarchy stays within

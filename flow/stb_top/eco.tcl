@@ -21,28 +21,47 @@ proc limit_violations {} {
 read_spef -corner SS $results/route.spef
 read_spef -corner FF $results/route.spef
 report_top_clocks route $reports/route_clocks.rpt
-set timing [report_stage_timing route $reports/route_timing.rpt]
+report_stage_timing route $reports/route_timing.rpt
+
+# Bring the top sinks into the windows of the latency budget (specification,
+# section Clock trees and latency budget), core_clk 290 to 340 ps and
+# rast_clk 210 to 250 ps at SS with the late derate, with 2 ps in hand at
+# each end. The tree builder pads a branch in steps of a whole buffer on
+# estimated wires, and extraction moves the branches apart again.
+set resizes [concat [balance_top_clock core_clk 292 338] [balance_top_clock rast_clk 212 248]]
+report_top_clocks balanced $reports/balanced_clocks.rpt
+set timing [report_stage_timing balanced $reports/balanced_timing.rpt]
 set limit_faults [limit_violations]
 read_sdc_checked $::env(SHIFT_SDC_FILE)
-set shift [report_stage_timing "route shift" $reports/route_shift_timing.rpt]
+set shift [report_stage_timing "balanced shift" $reports/balanced_shift_timing.rpt]
 read_sdc_checked $::env(SDC_FILE)
 puts [format "eco: WNS %.1f ps, hold %.1f ps, shift hold %.1f ps, %d limit violations" \
   [dict get $timing wns] [dict get $timing hold] [dict get $shift hold] $limit_faults]
 
-# Repair what extraction shows, then route the touched nets again
+# Repair what extraction shows, and apply the clock buffers' new sizes. A
+# repair or a new size needs the touched nets routed again; threshold
+# changes alone keep the routing.
+set repair [expr {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 ||
+  [dict get $shift hold] < 0 || $limit_faults > 0}]
 set repaired 0
-if {[dict get $timing wns] < 0 || [dict get $timing hold] < 0 || [dict get $shift hold] < 0 || $limit_faults > 0} {
-  set repaired 1
+if {$repair || [llength $resizes] > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design_and_enable 5
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+  foreach {name master} $resizes {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: [expr {[llength $resizes] / 2}] clock buffers take their new sizes"
+  if {$repair} {
+    set repaired 1
+    repair_design_and_enable 5
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
 
-  # Repair hold in both modes with 3 ps beyond the constraints' 10 ps
-  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
-  read_sdc_checked $::env(SHIFT_SDC_FILE)
-  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
-  read_sdc_checked $::env(SDC_FILE)
+    # Repair hold in both modes with 3 ps beyond the constraints' 10 ps
+    repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
+    read_sdc_checked $::env(SHIFT_SDC_FILE)
+    repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
+    read_sdc_checked $::env(SDC_FILE)
+  }
   detailed_placement
   global_connect
   global_route -end_incremental

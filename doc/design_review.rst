@@ -79,10 +79,10 @@ First round
        budget), and hold repair on top-to-lane bits counted in the
        hold-buffer cap.
      - Clock targets script (``tests/targets``) on the final layouts of run
-       ``sweep_bench``: top ``core_clk`` sinks at most 328.2 ps and
-       ``rast_clk`` sinks at most 267.1 ps against the 350 ps cap, lane
+       ``top_clock_window``: top ``core_clk`` sinks at most 328.2 ps and
+       ``rast_clk`` sinks at most 247.9 ps against the 350 ps cap, lane
        flops at most 380.0 ps against 595 ps, ``core_clk`` across the
-       hierarchy 285.6 to 380.0 ps (94.4 ps). The first routed layouts had
+       hierarchy 293.2 to 380.0 ps (86.8 ps). The first routed layouts had
        top sinks at 389 ps, which the top's trunk redesign closed (run
        ``stb_top_clock_trunk``).
    * - DR-08
@@ -177,12 +177,13 @@ Second round
      - major
      - One window of 320 to 420 ps for every ``core_clk`` sink at both
        levels, with the lane's internal budget derived from it.
-     - Clock targets script on the final layouts of run ``sweep_bench``:
-       ``core_clk`` sinks at 285.6 to 380.0 ps, 94.4 ps across the
-       hierarchy. The window sits up to 7.5 ps earlier than the
-       specification plans (top sinks from 285.6 ps against 290 ps, lane
-       flops from 322.5 ps against 330 ps), which the README lists as a
-       weakness.
+     - Clock targets script on the final layouts of run
+       ``top_clock_window``: ``core_clk`` sinks at 293.2 to 380.0 ps,
+       86.8 ps across the hierarchy. The top sinks start inside the
+       specification's plan (from 293.2 ps against 290 ps); the lane flops
+       start up to 7.5 ps earlier than planned (from 322.5 ps against
+       330 ps), which the README lists as a weakness. On the layouts of run
+       ``sweep_bench`` the window was 285.6 to 380.0 ps (94.4 ps).
 
 Floorplan change
 ----------------
@@ -305,11 +306,16 @@ are listed as weaknesses in the README.
      - Clock targets script on the closing build (top sinks 296.3 to
        327.2 ps, lane flops 337.4 to 381.3 ps, lane skew 43.9 ps,
        ``rast_clk`` 219.3 to 241.7 ps; run ``stb_top_clock_trunk``). On the
-       final layouts of run ``sweep_bench`` the top sinks arrive at 285.6 to
-       328.2 ps and the lane flops at 322.5 to 380.0 ps, up to 7.5 ps before
-       the planned figures, with 94.4 ps across the hierarchy; the lane skew
-       reads 57.5 ps from the top and ``rast_clk`` 230.7 to 267.1 ps. Each
-       is inside the requirements' limits but off the plan, and the README
+       final layouts of run ``sweep_bench`` the top sinks arrived at 285.6 to
+       328.2 ps and ``rast_clk`` at 230.7 to 267.1 ps. The top's ECO stage
+       now brings each padded or gated top branch into its window, and on
+       the final layouts of run ``top_clock_window`` the top sinks arrive at
+       293.2 to 328.2 ps and ``rast_clk`` at 230.8 to 247.9 ps, inside the
+       plan, with 86.8 ps across the hierarchy. The lane flops still arrive
+       at 322.5 to 380.0 ps, up to 7.5 ps before the plan, with a lane skew
+       of 57.5 ps read from the top; a trial that sized early lane leaves
+       down did not move the skew (run ``top_clock_window``). Both are
+       inside the requirements' limits but off the plan, and the README
        lists them as a weakness.
    * - DR-23
      - The top's stage digests left out ``flow/lib/scan.tcl``, so a trial

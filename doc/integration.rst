@@ -26,8 +26,15 @@ Lane   ``decba11188e6...``       ``5b9a66e7e19e...``
 
 The whole sign-off runs of these layouts, with the project's own checks
 that follow them in ``make signoff``, are the run ``restitch_adopted``. The
-views, pins and clock tree paths come from ``make handoff`` on the same
-layouts (handoff of the leaf stitch build).
+views and pins come from ``make handoff`` on the same layouts (handoff of the
+leaf stitch build).
+
+The clock figures (sections Latency at the pins and Skew window) come from
+the later layouts of run ``top_clock_window`` (top ``final.def``
+``df2a890ad06a...``, lane ``01e7689ff66e...``) and from ``make handoff`` on
+them. Their view check found the same 904 port bits and the same outline of
+448.0 x 91.26 um. The other figures of this guide were not measured again on
+those layouts.
 
 Instantiating the block
 -----------------------
@@ -124,22 +131,22 @@ Latency at the pins
 The block's clock trees are built and closed. You balance your own clock
 tree against the insertion delay inside the block, which the Liberty views
 give as clock tree paths. The figures below are at the lowest input slew,
-rising edge, without derate, from the views of the handoff of the leaf
-stitch build, in ps. ``core_clk`` also clocks the banks, whose timing view is
+rising edge, without derate, from the views of the handoff of run
+``top_clock_window``, in ps. ``core_clk`` also clocks the banks, whose timing view is
 typical only, so its figures are estimates.
 
 ==========================  ==============  ==============  ==============
 Clock pin                   SS              TT              FF
 ==========================  ==============  ==============  ==============
-``core_clk`` (estimate)     254.2 to 344.4  190.2 to 276.5  144.8 to 241.8
-``rast_clk``                184.6 to 217.4  143.3 to 165.1  112.2 to 138.6
-``ctl_clk``                 69.4 to 75.5    54.3 to 59.2    46.3 to 50.9
-``tx_clk[L]``               53.6 to 87.9    43.3 to 74.6    36.8 to 68.0
+``core_clk`` (estimate)     250.2 to 348.0  190.1 to 277.9  144.9 to 241.5
+``rast_clk``                195.1 to 221.9  149.9 to 168.6  117.6 to 141.6
+``ctl_clk``                 69.5 to 76.1    54.5 to 60.0    46.6 to 51.6
+``tx_clk[L]``               65.7 to 128.1   51.1 to 105.5   42.5 to 94.2
 ==========================  ==============  ==============  ==============
 
 At SS the whole sign-off run of the top gives mean clock arrivals at the
-port registers of 297.3 ps for ``core_clk``, 217.1 ps for ``rast_clk`` and
-91.5 ps for ``ctl_clk`` (run ``restitch_adopted``). The endpoint groups, from
+port registers of 288.6 ps for ``core_clk``, 225.2 ps for ``rast_clk`` and
+91.3 ps for ``ctl_clk`` (run ``top_clock_window``). The endpoint groups, from
 the banks to the reset synchronizers, are listed with their arrivals at SS
 with the late derate in Clock offsets. No offset is scheduled in either
 level.
@@ -150,30 +157,30 @@ Skew window
 Every ``core_clk`` sink of the block, the lanes' registers included, must
 arrive inside one 100 ps window at SS with the late derate, planned at 290
 to 390 ps, with no scheduled offset (specification, section Clock trees and
-latency budget). The clock targets script measured 298.0 to 376.4 ps on the
-final layouts with the lanes linked in, a spread of 78.3 ps inside the
-100 ps target (run ``restitch_adopted``). The top's sinks reach 329.7 ps
-against their 350 ps cap, ``rast_clk`` 243.2 ps and ``ctl_clk`` 98.6 ps.
-The lanes' registers reach 376.4 ps against their 595 ps cap. No lane pin
+latency budget). The clock targets script measured 293.2 to 380.0 ps on the
+final layouts with the lanes linked in, a spread of 86.8 ps inside the
+100 ps target (run ``top_clock_window``). The top's sinks reach 328.2 ps
+against their 350 ps cap, ``rast_clk`` 247.9 ps and ``ctl_clk`` 99.6 ps.
+The lanes' registers reach 380.0 ps against their 595 ps cap. No lane pin
 driver is padded, so the window rests on the trunk's own delay to the lane
-pins and keeps 21.7 ps to its limit.
+pins and keeps 13.2 ps to its limit.
 
 ==================================  =========  =======  =======================
 Skew at SS                          Measured   Limit    Run
 ==================================  =========  =======  =======================
-``core_clk``, top sinks             31.6 ps    80 ps    ``restitch_adopted``
-``core_clk``, lane registers        41.0 ps    80 ps    ``restitch_adopted``
-``rast_clk``                        22.6 ps    80 ps    ``restitch_adopted``
-``ctl_clk``                         2.9 ps     80 ps    ``restitch_adopted``
-``tx_clk[L]``                       32.1 ps    80 ps    ``restitch_adopted``
-Top port registers, ``core_clk``    13.7 ps    50 ps    ``restitch_adopted``
-Top port registers, ``rast_clk``    11.7 ps    80 ps    ``restitch_adopted``
-Lane port registers, ``tx_clk``     17.4 ps    50 ps    ``restitch_adopted``
+``core_clk``, top sinks             35.0 ps    80 ps    ``top_clock_window``
+``core_clk``, lane registers        57.5 ps    80 ps    ``top_clock_window``
+``rast_clk``                        17.2 ps    80 ps    ``top_clock_window``
+``ctl_clk``                         3.5 ps     80 ps    ``top_clock_window``
+``tx_clk[L]``                       60.9 ps    80 ps    ``top_clock_window``
+Top port registers, ``core_clk``    19.9 ps    50 ps    ``top_clock_window``
+Top port registers, ``rast_clk``    8.7 ps     80 ps    ``top_clock_window``
+Lane port registers, ``tx_clk``     42.0 ps    50 ps    ``top_clock_window``
 ==================================  =========  =======  =======================
 
 The port budgets count from the block's mean register arrival, about
-300 ps after its ``core_clk`` pin at SS (297.3 ps at the port registers,
-run ``restitch_adopted``). Clock your own flash handshake registers about
+290 ps after its ``core_clk`` pin at SS (288.6 ps at the port registers,
+run ``top_clock_window``). Clock your own flash handshake registers about
 that late, or take the difference from your side of the budget. Each
 ``tx_clk[L]`` comes from its serializer with no relation to ``core_clk``.
 

@@ -76,6 +76,7 @@ Top, drc row again         sign-off   -         -         -         -          3
 Lane, ECO stops, clean     sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``eco_stops``
 Top, ECO stops, clean      sign-off   +32.6     0         +7.3      0          322    2,840       ``eco_stops``
 Top, drc row again         sign-off   -         -         -         -          322    -           ``top_clock_window``
+Top, 319 of 450 windows    sign-off   -         -         -         -          322    -           ``top_clock_window``
 Top, clock branches        ECO        +31.5     0         +9.5      -          0      2,840       ``top_clock_window``
 Lane, leaves sized (trial) ECO        +23.0     0         +3.9      -          0      2,741       ``top_clock_window``
 Top, ECO stage faults      ECO        -251.8    -         -         -          -      -           ``top_clock_window``

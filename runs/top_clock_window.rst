@@ -144,26 +144,27 @@ whole runs above (322 markers each), all of M4.S.2 at the banks' abstracts,
 as before. On the new layout the changed cells lie in ten drc windows: 49,
 66, 75, 85, 94 and 130 hold the 12 clock cells, and 66 to 70 the row
 fillers that came back in another flavour. The whole run draws 90 of the
-450 windows. Nine seeds (424, 101, 7, 9, 13, 17, 21, 33 and 45, ``--only
-drc --seed``, each with its own ``--out``) drew more:
+450 windows. Fifteen seeds (424, 101, 7, 9, 13, 17, 21, 33, 45, 57, 69,
+81, 278, 422 and 341, ``--only drc --seed``, each with its own ``--out``)
+drew more:
 
 ==================================  ==================================
-Draws on the new layout             10 (the whole run and nine seeds)
+Draws on the new layout             16 (the whole run and 15 seeds)
 M4.S.2 markers a draw               224 to 322
 Other failing rules                 none; in every draw the other 3 of
                                     its 4 items pass
-Windows covered                     262 of 450
+Windows covered                     319 of 450
 Bank pin sites with markers         280 of 280
-Windows with changed cells covered  8 of 10; 67 and 69, which hold only
-                                    row fillers, were not drawn
+Windows with changed cells covered  9 of 10; 69, which holds only row
+                                    fillers, was not drawn
 ==================================  ==================================
 
-``tests/drc/run.sh`` placed every marker of these ten runs between a bar and
+``tests/drc/run.sh`` placed every marker of these 16 runs between a bar and
 a pin of one bank's abstract, with no routed metal in a gap and none within
 40 nm but the pin's own access wire (``BANK MARKERS PASS`` for each run).
 Its strict verdicts, which count those access wires, fail as in every
 earlier run, and its window verdict stays open, since the draws on this
-layout cover 262 of the 450 windows, not all. All 450 were drawn on the
+layout cover 319 of the 450 windows, not all. All 450 were drawn on the
 layout before the change (run ``sweep_bench``).
 
 ``make eq-crossings-routed`` on the new routed top stops where it stopped
@@ -197,6 +198,6 @@ What is not covered
   ``core_clk`` sink 11.8 ps under 340 ps.
 - The lane's flops (from 322.5 ps, plan 330) and the lane's skew (57.5 ps,
   plan under 50) stay off the plan, as above.
-- drc on the new layout drew 262 of the 450 windows. Windows 67 and 69,
-  which hold only row fillers of another flavour, and 186 others were not
-  drawn on it.
+- drc on the new layout drew 319 of the 450 windows. Window 69, which
+  holds only row fillers of another flavour, and 130 others were not drawn
+  on it.

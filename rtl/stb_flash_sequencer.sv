@@ -5,6 +5,7 @@ module stb_flash_sequencer #(
 ) (
   input  logic                         core_clk,
   input  logic                         core_reset_n,
+  input  logic                         core_synced_n,
 
   input  logic                         entry_valid,
   input  logic                         entry_first,
@@ -94,11 +95,13 @@ module stb_flash_sequencer #(
   assign word_wanted = entry_first || filling;
   assign start_blocked = entry_first && !filling && state[fill_slot] != FREE;
 
+  // Take no entry once the reset synchronizer shows the reset. An entry whose
+  // pointer crossed after core_rst_n fell is then left for after the reset.
   always_comb begin
     entry_take = 1'b0;
     load = 2'b00;
 
-    if (core_reset_n && entry_valid) begin
+    if (core_reset_n && core_synced_n && entry_valid) begin
       if (!word_wanted) begin
         entry_take = 1'b1;
       end else if (!start_blocked && !hold_pending[target_bank]) begin
@@ -202,7 +205,9 @@ module stb_flash_sequencer #(
     end
   end
 
-  // Prepare flash_rdy for both outcomes, so flash_go only selects at the end
+  // Prepare flash_rdy for both outcomes, so flash_go only selects at the end.
+  // flash_rdy falls one edge before the reset branch, so no flash_go is taken
+  // at the edge at which the sequencer's registers are reset.
   assign slot_ready_here = state[play_slot] == READY || (total_stored && total_slot == play_slot);
   assign slot_ready_after = state[play_slot + 2'd1] == READY || (total_stored && total_slot == play_slot + 2'd1);
   assign ready_without_accept = slot_ready_here && !(pending && !flash_end);
@@ -232,7 +237,7 @@ module stb_flash_sequencer #(
       pending <= pending_next;
       step <= step_next;
       hold_pending <= hold_pending_next;
-      flash_rdy <= accept ? ready_after_accept : ready_without_accept;
+      flash_rdy <= core_synced_n && (accept ? ready_after_accept : ready_without_accept);
     end
   end
 

@@ -12,6 +12,7 @@ module stb_register_port (
 
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        core_synced_n,
   input  logic        ctl_reset_notice,
   output logic        access_valid,
   output logic        access_write,
@@ -70,8 +71,10 @@ module stb_register_port (
     .q(acknowledge_synced)
   );
 
-  // Perform the access once, out of core reset
-  assign access_valid = request_synced && !acknowledge_level && core_reset_n;
+  // Perform the access once, out of core reset. A request that crossed after
+  // core_rst_n fell waits for the end of the reset, as the synchronizer's
+  // output shows the reset no later than the request.
+  assign access_valid = request_synced && !acknowledge_level && core_reset_n && core_synced_n;
 
   // Clear the core half only with both sides in reset, so an access is never repeated
   always_ff @(posedge core_clk) begin

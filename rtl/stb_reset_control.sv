@@ -8,6 +8,7 @@ module stb_reset_control (
   input  logic       ctl_clk,
   input  logic       ctl_rst_n,
   output logic       core_reset_n,
+  output logic       core_synced_n,
   output logic [3:0] lane_reset_n,
   output logic       ctl_reset_notice,
   output logic       rast_reset_n,
@@ -15,7 +16,6 @@ module stb_reset_control (
   output logic       ctl_reset_n
 );
 
-  logic core_synced_n;
   logic rast_synced_n;
   logic core_running_rast;
   logic ctl_running_core;
@@ -39,7 +39,9 @@ module stb_reset_control (
     .rst_n(ctl_reset_n)
   );
 
-  // Distribute core and rast resets through one register stage
+  // Distribute core and rast resets through one register stage. The core
+  // blocks that take inputs from two-flop synchronizers also read
+  // core_synced_n, which falls with those inputs, one edge before core_reset_n.
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_synced_n;
     lane_reset_n <= {4{core_synced_n}};

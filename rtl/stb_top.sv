@@ -47,6 +47,7 @@ module stb_top (
   localparam int ORDER_COUNT = stb_pkg::ORDER_COUNT;
 
   logic                  core_reset_n;
+  logic                  core_synced_n;
   logic [3:0]            lane_reset_n;
   logic                  ctl_reset_notice;
   logic                  rast_reset_n;
@@ -110,6 +111,7 @@ module stb_top (
     .ctl_clk(ctl_clk),
     .ctl_rst_n(ctl_rst_n),
     .core_reset_n(core_reset_n),
+    .core_synced_n(core_synced_n),
     .lane_reset_n(lane_reset_n),
     .ctl_reset_notice(ctl_reset_notice),
     .rast_reset_n(rast_reset_n),
@@ -172,6 +174,7 @@ module stb_top (
   stb_flash_sequencer u_flash_sequencer (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
+    .core_synced_n(core_synced_n),
     .entry_valid(entry_valid),
     .entry_first(entry_first),
     .entry_take(entry_take),
@@ -223,6 +226,7 @@ module stb_top (
     .reg_rdata(reg_rdata),
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
+    .core_synced_n(core_synced_n),
     .ctl_reset_notice(ctl_reset_notice),
     .access_valid(access_valid),
     .access_write(access_write),

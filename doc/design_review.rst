@@ -167,8 +167,8 @@ Second round
        in the pattern FIFOs.
      - major
      - ``flash_last`` is a pulse 8 cycles after the last read, one cycle
-       after the last FIFO write, and the last word leaves every pattern port
-       within 12 ``tx_clk`` cycles after it.
+       after the last FIFO write. *Hexastyle-STB interface*, section Flash
+       handshake, gives the ``tx_clk`` edge by which the last word leaves.
      - Bench run ``flashlast`` over several ``tx_clk`` phases.
    * - DR-17
      - Top sinks at 300 to 350 ps and lane flops at 400 to 450 ps can differ
@@ -516,7 +516,8 @@ version it reads. Rows whose fix says "Holds" found no fault.
      - major
      - Fixed by the write side deciding alone and the read side following
        its clear notice (commits ``3cd49ef`` and ``9b3524b``, section Resets
-       of the specification).
+       of the specification). Release 1.0 (commit ``5a664ca``, tag ``v1.0``)
+       predates the fix and carries the fault.
      - The reset order sweep, which ends bench run ``resets`` and runs
        alone in ``make check-reset-order`` (``+test=reset_order``, run
        ``h_sweep``). On the RTL of ``fd5ed87`` it fails with

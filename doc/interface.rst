@@ -75,17 +75,26 @@ Case                                                Outcome
 ==================================================  ===============================================
 ``flash_go`` = 1 and ``flash_rdy`` = 1              one flash accepted in that cycle
 ``flash_go`` = 1 and ``flash_rdy`` = 0              no effect
-``flash_go`` accepted while nothing plays           reads start in the next cycle
+``flash_go`` accepted while nothing plays           starts at once, see *Hexastyle-STB
+                                                    specification*, section Flash sequencer
+                                                    and handshake
 ``flash_go`` accepted while a flash plays           pending, played back to back after it
 ``flash_go`` held high for several cycles           one flash accepted each cycle that
                                                     ``flash_rdy`` is 1
-core in reset                                       ``flash_rdy`` = 0, ``flash_last`` = 0,
-                                                    ``flash_alarm`` = 0
+``core_rst_n`` falls                                ``flash_rdy`` is 0 from the fourth
+                                                    ``core_clk`` edge after the fall,
+                                                    ``flash_last`` and ``flash_alarm`` from the
+                                                    fifth, the first edge after the fall
+                                                    counting as the first. A flash accepted
+                                                    before the fourth edge is lost.
 ==================================================  ===============================================
 
 ``flash_last`` is a one-cycle pulse 8 cycles after the read of the flash's last
-word. The last pattern word of that flash leaves every pattern port within 12
-``tx_clk`` cycles after it. ``flash_alarm`` is a one-cycle pulse, no later than
+word. The serializer samples the last pattern word of that flash by the 12th
+``tx_clk`` rising edge after the ``core_clk`` edge at which ``flash_last``
+rises. A stop of ``tx_clk[L]`` that drops nothing delays every later word of
+lane *L* by the length of the stop, until lane *L*'s pattern FIFO runs empty
+between two flashes. ``flash_alarm`` is a one-cycle pulse, no later than
 24 cycles after ``flash_last``, when that flash's column peak was above
 ``COLUMN_LIMIT`` or its profile sum differed from its totals.
 
@@ -107,14 +116,16 @@ The port is a four-phase handshake on ``ctl_clk``. You raise ``reg_req`` with
 access in the core domain and raises ``reg_ack`` with ``reg_rdata`` valid, you
 lower ``reg_req``, and the block lowers ``reg_ack``. Hold the inputs until
 ``reg_ack`` is 1, and raise ``reg_req`` again only after ``reg_ack`` has
-fallen. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and after a write. An access
-takes about 3 ``ctl_clk`` cycles.
+fallen. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and after a write. ``reg_ack``
+rises 4 ``ctl_clk`` cycles after ``reg_req``, or 5 when ``reg_req`` rises in
+the cycle after ``reg_ack`` falls, with the core out of reset.
 
 Registers
 ---------
 
 Addresses are register numbers. Reads of addresses not listed return 0, and
-writes to them are ignored. *K* is the number of candidate orders
+writes to them are ignored. Bits outside the listed fields read 0, and writes
+to them are ignored. *K* is the number of candidate orders
 (``ORDER_COUNT``, 6 in this build).
 
 =========  ================  ======  ===========  =====================================================
@@ -137,7 +148,7 @@ Address    Name              Access  Reset        Fields
 An order code holds the plane of position *j* in bits [2\ *j*\ +1 : 2\ *j*].
 The reset codes are 0xE4 (planes 0, 1, 2, 3), 0x1B (3, 2, 1, 0), 0x8D
 (1, 3, 0, 2), 0x72 (2, 0, 3, 1), 0x63 (3, 0, 2, 1) and 0x78 (0, 2, 3, 1) for
-*k* = 0 to 5. Bits [31:8] of a write to ``ORDER``\ *k* are ignored.
+*k* = 0 to 5.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -172,8 +183,9 @@ the table                                                flash start, so the ord
                                                          matter. A write never reaches the flash that plays.
 =======================================================  ========================================================
 
-The cycle in which an access lands follows from its ``ctl_clk`` edge, so the
-testbench places a flash start or a column check exactly on it. A write in the
+An access is performed at the third ``core_clk`` edge after the ``ctl_clk``
+edge that first samples ``reg_req`` at 1, when the crossing adds no delay, so
+a testbench can place a flash start or a column check exactly on it. A write in the
 start cycle of a flash is not used by that flash, and one in the cycle before
 is. A read in the cycle of a column check update returns the value before it,
 and a clear of ``COLUMN_ALARM`` in that cycle leaves the bit set.
@@ -201,16 +213,20 @@ transfer 127 of a flash                                  before ``dose_ready`` f
 ``core_rst_n`` in any ``core_clk`` cycle around          The flash is lost, even when its last transfer was
 transfer 127 of a flash                                  taken. The next flash plays whole.
 ``core_rst_n`` in any ``core_clk`` cycle of a pattern    Every group written to the pattern FIFO before the
-word's crossing                                          reset is sent, and no group after the sixth
-                                                         ``core_clk`` edge of the reset. The next flash is sent
-                                                         whole.
+word's crossing                                          reset is sent, and no group written from the sixth
+                                                         ``core_clk`` edge after ``core_rst_n`` falls on, the
+                                                         first edge after the fall counting as the first. The
+                                                         next flash is sent whole.
 ``tx_rst_n[i]`` in any ``tx_clk`` cycle around the       Lane *i* sends a first part of the flash, possibly
 first word of a flash                                    none of it, and the next flash whole. The other lanes
                                                          send both whole. ``PATTERN_DROP`` of lane *i* is set.
-All resets together                                      Every FIFO is empty after the release. ``dose_ready``
-                                                         is 1 from the second ``rast_clk`` edge after the core
-                                                         domain leaves the reset, whatever the intake pointers
-                                                         held before it.
+All resets together                                      Every FIFO is empty after the release, whatever the
+                                                         intake pointers held before it. The core domain leaves
+                                                         the reset at the third ``core_clk`` edge after
+                                                         ``core_rst_n`` rises. ``dose_ready`` is 1 after the
+                                                         second ``rast_clk`` edge that follows and after the
+                                                         third ``rast_clk`` edge after ``rast_rst_n`` rises,
+                                                         whichever is later.
 One reset starting a few cycles after another ends       The FIFO between the two domains keeps its two
                                                          pointers in agreement. No old word or entry is sent
                                                          after the second reset, and the next flash is sent

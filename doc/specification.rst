@@ -58,8 +58,9 @@ flashes per lane.
 Slots
 ~~~~~
 
-The four slots are used in turn, 0 to 3, for filling and for playing. Each slot
-is free, filling, ready or playing.
+The four slots are used in turn, 0 to 3, for filling and for playing. A core
+reset starts both turns again at slot 0. Each slot is free, filling, ready or
+playing.
 
 - A free slot becomes filling when the first entry of a flash is taken for it.
 - A filling slot becomes ready when its 128th word is written and its totals
@@ -93,7 +94,7 @@ and carry vectors. After the 128th word the pair is resolved once by a
 carry-propagate adder into the lane total *S* (0 to 30,720). The sum of the
 four lane totals and each lane's ceil(*S*/15) (0 to 2,048) are stored with the
 slot. The division takes one quotient bit a cycle, so a slot becomes ready
-about 24 cycles after its last word is taken. A discarded partial flash
+21 cycles after its last word is taken. A discarded partial flash
 clears the accumulator.
 
 At the start of play the lane ceiling is taken as
@@ -108,9 +109,11 @@ Flash sequencer and handshake
 ``flash_rdy`` is 1 when a slot is ready, no start is pending, and the core is
 out of reset. A flash is accepted in each ``core_clk`` cycle in which
 ``flash_go`` and ``flash_rdy`` are both 1. ``flash_go`` while ``flash_rdy`` is
-0 has no effect. An accepted flash starts at once when nothing plays, and
-otherwise is pending and reads its word 0 two cycles after the last read of the
-flash that plays, so that flashes play back to back, 256 cycles apart.
+0 has no effect. When nothing plays, the bank reads word 0 at the ``core_clk``
+edge after the one that accepts the flash. Otherwise the flash is pending and
+reads its word 0 two cycles after the last read of the flash that plays, so
+that flashes play back to back, 256 cycles apart. A pending start ends in the
+cycle before its word 0 is read.
 
 A flash that starts at cycle *r* reads word *w* of all four lanes at cycle
 *r* + 2\ *w*, from bank *w* mod 2. The order table, the margin and the lane
@@ -120,10 +123,8 @@ one-word holding register of that bank and is written in the next free cycle.
 
 ``flash_last`` is a one-cycle pulse 8 cycles after the read of word 127, which
 is one cycle after the last group of the flash has been written into every
-lane's pattern FIFO (edge 8 in the pipeline table). With ``tx_clk`` running
-and no ``tx_clk`` reset, the last pattern word of the flash leaves every
-pattern port within 12 ``tx_clk`` cycles after the rising edge of
-``core_clk`` at which ``flash_last`` rises.
+lane's pattern FIFO (edge 8 in the pipeline table). When the last pattern word
+leaves is given in *Hexastyle-STB interface*, section Flash handshake.
 
 Population counts and candidate loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +197,13 @@ discarded while no flash is being sent, and a first-of-flash head word starts
 the flash once four words are present. While a flash is being sent, one word
 leaves per cycle with ``patL_valid`` = 1, and ``patL_first`` marks the first
 word. A first-of-flash word at the head ends the flash being sent, and the
-next flash starts under the same four-word rule. A cycle with no word has
-``patL_valid`` = 0.
+next flash starts under the same four-word rule. A flash cut by a core reset
+after fewer than four groups sends them when the next flash's words arrive,
+ahead of that flash. A cycle with no word has ``patL_valid`` = 0.
+
+A stop of up to 6 ``tx_clk`` cycles inside a flash drops nothing. While
+``tx_clk`` is stopped, a lane holds 17 words, 16 in its FIFO and one on its
+port.
 
 Profile and column check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,8 +221,8 @@ The flash raises an alarm when the peak is above ``COLUMN_LIMIT`` (status bit
 stored with the slot that played (status bit ``SUM_ERROR``). ``PEAK``,
 ``FLASH_COUNT`` and ``ALARM_COUNT`` are updated, and an alarm gives a one-cycle
 ``flash_alarm`` pulse no later than 24 cycles after ``flash_last``. The check
-steps through the ticks one a cycle and compares against ``COLUMN_LIMIT`` as it
-stands when the check runs.
+steps through the ticks one a cycle. The peak is compared once, after the last
+tick, with ``COLUMN_LIMIT`` as it stands in that cycle.
 
 Register file
 ~~~~~~~~~~~~~

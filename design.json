@@ -108,7 +108,8 @@
       "+test=cases",
       "+test=txstop",
       "+test=flashlast",
-      "+test=headroom"
+      "+test=headroom",
+      "+test=reset_next"
     ],
     "timescale": "1ns/1ps"
   },

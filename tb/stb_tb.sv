@@ -42,6 +42,7 @@ module stb_tb;
   bit clocks_go = 0;
   bit tx_running [LANES] = '{default: 1};
   real tx_stretch [LANES] = '{default: 0.0};
+  real rast_stretch = 0.0;
 
   // Apply resets
   logic core_rst_n = 0;
@@ -164,7 +165,7 @@ module stb_tb;
   longint core_release_cycle = 0;
   int flash_rdy_fall = -1;
 
-  typedef enum int {GO_OFF, GO_HOLD, GO_RANDOM, GO_ONCE, GO_AT} go_mode_t;
+  typedef enum int {GO_OFF, GO_HOLD, GO_RANDOM, GO_ONCE, GO_AT, GO_TRY} go_mode_t;
   go_mode_t go_mode = GO_OFF;
   int go_delay_max = 0;
   int go_wait = 0;
@@ -224,16 +225,26 @@ module stb_tb;
   int error_count = 0;
   bit finishing = 0;
 
+  // Name the sweep point in its errors and print the first few of each point
+  localparam int POINT_ERRORS = 4;
+  string point_label = "";
+  int point_errors = 0;
+
   function automatic void note(string text);
     $display("[%10.3f ns] %s: %s", $realtime, test_name, text);
   endfunction
 
   function automatic void fail(string text);
     error_count++;
-    if (error_count <= MAX_ERRORS)
+    if (point_label != "") begin
+      point_errors++;
+      text = {point_label, ": ", text};
+    end
+    if (error_count <= MAX_ERRORS || (point_label != "" && point_errors <= POINT_ERRORS))
       $display("[%10.3f ns] %s: ERROR %s", $realtime, test_name, text);
     if (error_count == MAX_ERRORS)
-      $display("[%10.3f ns] %s: further errors are counted, not printed", $realtime, test_name);
+      $display("[%10.3f ns] %s: further errors are counted, not printed%s", $realtime, test_name,
+               (point_label == "") ? "" : $sformatf(", except the first %0d of each sweep point", POINT_ERRORS));
   endfunction
 
   task automatic finish_run();
@@ -260,13 +271,20 @@ module stb_tb;
     end
   end
 
+  // The low phase of rast_clk can be stretched once to move its phase
   initial begin
     rast_clk = 0;
     wait (clocks_go);
     #(rast_phase);
     forever begin
       #(rast_period / 2.0);
-      rast_clk = ~rast_clk;
+      rast_clk = 1;
+      #(rast_period / 2.0);
+      rast_clk = 0;
+      if (rast_stretch > 0.0) begin
+        #(rast_stretch);
+        rast_stretch = 0.0;
+      end
     end
   end
 
@@ -549,6 +567,8 @@ module stb_tb;
           fail($sformatf("flash_rdy is 0 in cycle %0d, where the bench placed its flash_go", go_at_cycle));
         flash_go <= core_cycle + 1 == go_at_cycle;
       end
+      GO_TRY:
+        flash_go <= core_cycle + 1 == go_at_cycle;
       GO_RANDOM: begin
         if (flash_go && flash_rdy) begin
           flash_go <= 0;
@@ -2641,6 +2661,254 @@ module stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset against the next flash and the handshake
+
+  bit first_watch = 0;
+  bit first_taken [LANES] = '{default: 0};
+  logic [127:0] first_after_reset [LANES];
+  real core_edge_time = 0.0;
+
+  // Keep the last core_clk edge
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  // Record each lane's first word
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_first_watch
+    always @(posedge tx_clk[lane])
+      if (first_watch && !first_taken[lane] && pat_valid[lane] === 1'b1 && pat_first[lane] === 1'b1) begin
+        first_after_reset[lane] = pat_data[lane];
+        first_taken[lane] = 1;
+      end
+  end
+
+  // Place a moment in its core_clk cycle
+  function automatic real cycle_position(real moment);
+    real offset;
+    offset = moment - core_edge_time;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  // Draw a new rast_clk phase
+  task automatic move_rast_phase();
+    real target;
+    target = real'($urandom_range(1590, 10)) / 1000.0 * rast_period / 1.6;
+    rast_stretch = target - rast_phase;
+    if (rast_stretch <= 0.0)
+      rast_stretch += rast_period;
+    rast_phase = target;
+    while (rast_stretch > 0.0)
+      @(posedge core_clk);
+    note($sformatf("rast_clk moved to phase %0.3f ns", rast_phase));
+  endtask
+
+  // Stream flashes A, B and C at full rate with flash_go held at 1, and let core_rst_n
+  // fall the lead before the rast_clk edge R1 that takes transfer 0 of B, one period
+  // after the edge that takes transfer 127 of A. A is lost, and B must play whole before
+  // C. The stream starts on the edge that puts R1 in the given fifth of a core_clk cycle.
+  task automatic next_flash_point(int round, int index);
+    real lead;
+    real start;
+    real fall_position;
+    real edge_position;
+    int slot;
+    int first;
+    int next;
+    int cycles;
+    bit replaced;
+    lead = real'(25 + 60 * index) / 1000.0 * core_period;
+    slot = (index + 2 * round) % 5;
+    point_label = $sformatf("lead %0.3f ns phase %0d", lead, round);
+    point_errors = 0;
+
+    // Clear every domain
+    pulse_all_resets(0);
+    drop_partial_port_flash();
+    stall_percent = 0;
+    go_mode = GO_HOLD;
+    core_cycles(8);
+
+    // Pick the start edge, 130 periods before R1
+    for (int tries = 0; tries < 10; tries++) begin
+      @(posedge rast_clk);
+      #(rast_period / 16.0);
+      start = $realtime - rast_period / 16.0;
+      if (int'($floor(cycle_position(start + 130.0 * rast_period) * 5.0 / core_period)) == slot)
+        break;
+    end
+    first = flashes.size();
+    next = first + 1;
+    for (int f = 0; f < 3; f++)
+      plan(random_flash(0));
+
+    // Wait for transfer 127 of A
+    cycles = 0;
+    do begin
+      @(posedge rast_clk);
+      #(rast_period / 16.0);
+      cycles++;
+    end while (!(last_taken_flash == first && last_taken_word == WORDS - 1) && cycles < 2 * WORDS);
+    if (cycles >= 2 * WORDS) begin
+      fail($sformatf("bench: transfer 127 of flash %0d not taken in %0d rast_clk cycles", first, cycles));
+      finish_run();
+    end
+
+    // Let core_rst_n fall the lead before R1
+    #(rast_period - rast_period / 16.0 - lead);
+    fall_position = cycle_position($realtime);
+    first_taken = '{default: 0};
+    first_watch = 1;
+    fork
+      hold_core_reset();
+      begin
+        @(posedge rast_clk);
+        #(rast_period / 16.0);
+        edge_position = cycle_position($realtime - rast_period / 16.0);
+        if (!(last_taken_flash == next && last_taken_word == 0))
+          fail($sformatf("bench: transfer 0 of flash %0d not taken at R1, last taken flash %0d transfer %0d",
+                         next, last_taken_flash, last_taken_word));
+
+        // Keep B out of the reset outcome, since its transfer 0 came after the fall
+        if (core_order.size() > 0 && core_order[$] == next)
+          void'(core_order.pop_back());
+      end
+    join
+    core_order.push_front(next);
+    note($sformatf("core_rst_n fell %0.3f ns before R1 and %0.3f ns after a core_clk edge, R1 %0.3f ns after one, flash %0d expected next",
+                   lead, fall_position, edge_position, next));
+
+    // Wait for B to play
+    cycles = 0;
+    while (!flashes[next].flash_last_seen && cycles < 1500) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!flashes[next].flash_last_seen)
+      fail($sformatf("flash %0d: no flash_last within %0d cycles of the core reset's release", next, cycles));
+    core_cycles(LAST_WORD_TX_CYCLES + 8);
+    first_watch = 0;
+
+    // Check B against C
+    flashes[next + 1].evaluate(cfg_now);
+    replaced = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!first_taken[lane]) begin
+        fail($sformatf("lane %0d flash %0d: no first word after the core reset", lane, next));
+        continue;
+      end
+      if (first_after_reset[lane] === flashes[next + 1].pattern[lane][0])
+        replaced = 1;
+      if (first_after_reset[lane] !== flashes[next].pattern[lane][0])
+        fail($sformatf("lane %0d flash %0d group 0: first word after the core reset expected %032h got %032h%s",
+                       lane, next, flashes[next].pattern[lane][0], first_after_reset[lane],
+                       (first_after_reset[lane] === flashes[next + 1].pattern[lane][0]) ?
+                         $sformatf(", group 0 of flash %0d", next + 1) : ""));
+      if (flashes[next].received[lane] != GROUPS)
+        fail($sformatf("lane %0d flash %0d: %0d of %0d groups sent", lane, next, flashes[next].received[lane], GROUPS));
+    end
+    if (point_errors == 0)
+      note($sformatf("lead %0.3f ns: flash %0d played whole after the core reset", lead, next));
+    else if (replaced)
+      note($sformatf("lead %0.3f ns: flash %0d lost, flash %0d sent in its place, %0d errors", lead, next, next + 1, point_errors));
+    else
+      note($sformatf("lead %0.3f ns: flash %0d not played whole, %0d errors", lead, next, point_errors));
+    point_label = "";
+  endtask
+
+  // Let core_rst_n fall the lead before core_clk edge 4 of the reset, with one flash
+  // ready and nothing playing, and raise flash_go for that edge alone. The sequencer's
+  // registers take their reset at edge 4, so flash_rdy must already be 0 there.
+  task automatic ready_reset_point(int index);
+    real lead;
+    longint base;
+    int id;
+    int cycles;
+    int lasts;
+    int words [LANES];
+    lead = (3.0 + real'(2 * index + 1) / 24.0) * core_period;
+    point_label = $sformatf("lead %0.3f ns before edge 4", lead);
+    point_errors = 0;
+
+    // Clear every domain and fill one slot
+    pulse_all_resets(0);
+    drop_partial_port_flash();
+    go_mode = GO_OFF;
+    id = flashes.size();
+    plan(random_flash(0));
+    cycles = 0;
+    while (!(flash_rdy === 1'b1 && played.size() == 0 && core_order.size() == 1) && cycles < 1000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 1000) begin
+      fail($sformatf("flash %0d: flash_rdy not 1 within %0d cycles", id, cycles));
+      finish_run();
+    end
+
+    // Raise flash_go for edge 4
+    @(negedge core_clk);
+    base = core_cycle;
+    go_at_cycle = base + 5;
+    go_mode = GO_TRY;
+    for (int lane = 0; lane < LANES; lane++)
+      words[lane] = words_seen[lane];
+    lasts = 0;
+    fork
+      begin
+        #(4.5 * core_period - lead);
+        hold_core_reset();
+      end
+      begin
+        while (core_cycle < base + 4)
+          @(negedge core_clk);
+        if (flash_go_pin !== 1'b1)
+          fail("bench: flash_go is not 1 in the cycle before edge 4");
+        if (flash_rdy !== 1'b0)
+          fail($sformatf("flash %0d: flash_rdy at edge 4 of the core reset expected 0 got %b, with flash_go at 1", id, flash_rdy));
+
+        // Watch for a flash started at edge 4
+        repeat (LAST_SAMPLE_AFTER_START + 17) begin
+          @(negedge core_clk);
+          if (flash_last === 1'b1)
+            lasts++;
+        end
+      end
+    join
+    go_mode = GO_OFF;
+
+    // Check that nothing played
+    if (lasts > 0)
+      fail($sformatf("flash %0d: flash_last expected 0 after the core reset, high in %0d cycles", id, lasts));
+    for (int lane = 0; lane < LANES; lane++)
+      if (words_seen[lane] != words[lane])
+        fail($sformatf("lane %0d flash %0d: expected no pattern word after the core reset, got %0d", lane, id, words_seen[lane] - words[lane]));
+    if (point_errors == 0)
+      note($sformatf("lead %0.3f ns: flash_rdy 0 at edge 4, flash %0d refused and lost", lead, id));
+    else
+      note($sformatf("lead %0.3f ns: %0d errors", lead, point_errors));
+    point_label = "";
+  endtask
+
+  task automatic run_next_flash();
+    note("core_rst_n falling 25 to 985 ps before transfer 0 of the flash after a complete one, at three rast_clk phases");
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        move_rast_phase();
+      for (int index = 0; index <= 16; index++)
+        next_flash_point(round, index);
+    end
+    pulse_all_resets(0);
+    drop_partial_port_flash();
+    check_result_registers(1);
+  endtask
+
+  task automatic run_ready_in_reset();
+    note("core_rst_n falling 3.04 to 3.96 core_clk cycles before edge 4 of its reset, one flash ready, flash_go at 1 for edge 4");
+    for (int index = 0; index < 12; index++)
+      ready_reset_point(index);
+    check_result_registers(1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Check the end of the run
 
   task automatic final_checks();
@@ -2715,7 +2983,7 @@ module stb_tb;
     // and compiles each top-level statement of this block as one C++ coroutine, and a
     // single case statement over all tests took the C++ compiler more than an hour.
     if (!(test_name inside {"workload", "random", "resets", "resets_all", "review", "cases", "txstop",
-                            "flashlast", "headroom", "reset_order"}))
+                            "flashlast", "headroom", "reset_order", "reset_next"}))
       fail($sformatf("unknown test %s", test_name));
     if (test_name == "workload")
       run_workload();
@@ -2755,6 +3023,10 @@ module stb_tb;
       run_headroom();
     if (test_name == "resets" || test_name == "reset_order")
       run_reset_order();
+    if (test_name == "reset_next")
+      run_next_flash();
+    if (test_name == "reset_next")
+      run_ready_in_reset();
 
     final_checks();
     finish_run();

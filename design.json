@@ -108,8 +108,7 @@
       "+test=cases",
       "+test=txstop",
       "+test=flashlast",
-      "+test=headroom",
-      "+test=reset_next"
+      "+test=headroom"
     ],
     "timescale": "1ns/1ps"
   },

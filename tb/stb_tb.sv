@@ -2909,6 +2909,162 @@ module stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset against a register write
+
+  localparam logic [31:0] MARGIN_WRITTEN = 32'h5A5;
+  localparam int REGISTER_POINTS = 16;
+  localparam int REGISTER_EDGES = 8;
+
+  // Place the falls before A1 in core_clk cycles, negative leads after it. The leads
+  // 0.975 and 1.025 sit either side of the core_clk edge before A1.
+  real register_leads [REGISTER_POINTS] = '{2.875, 1.875, 1.025, 0.975, 0.875, 0.625, 0.375, 0.125,
+                                            0.025, -0.025, -0.125, -0.375, -0.625, -0.875, -1.875, -2.875};
+
+  // Write MARGIN so that ctl_clk edge C first samples reg_req at 1, and let core_rst_n
+  // fall the lead before A1, the first core_clk edge after C. After a fall before A1 the
+  // write waits for the end of the core reset and the value stays. reg_ack follows an
+  // access by three ctl_clk edges, so it rises at the third or fourth edge after the core
+  // has left its reset. After a fall after A1 the write goes through first, reg_ack rises
+  // 4 ctl_clk cycles after reg_req as without a reset, and the reset then clears MARGIN.
+  task automatic register_reset_point(real lead);
+    real edge_c;
+    real edge_a1;
+    real position;
+    real ack_time;
+    real core_left;
+    int edges;
+    int rises;
+    int ack_edge;
+    int after_left;
+    int ack_after_left;
+    bit level;
+    bit kept;
+    logic [31:0] expected;
+    logic [31:0] data;
+    kept = lead > 0.0;
+    expected = kept ? MARGIN_WRITTEN : 32'h0;
+    point_label = kept ? $sformatf("core_rst_n %0.3f ns before A1", lead) : $sformatf("core_rst_n %0.3f ns after A1", -lead);
+    point_errors = 0;
+
+    // Clear every domain
+    pulse_all_resets(0);
+    go_mode = GO_OFF;
+
+    // Find C and A1 from the ctl_clk edge before C. The ctl_clk reset synchronizer
+    // passes the release at the first two edges, so C is the third.
+    @(posedge ctl_clk);
+    while (reg_lock)
+      @(posedge ctl_clk);
+    reg_lock = 1;
+    @(posedge ctl_clk);
+    edge_c = $realtime + ctl_period;
+    #(ctl_period / 4.0);
+    position = cycle_position(edge_c);
+    if (position > core_period - 0.001)
+      position = 0.0;
+    edge_a1 = edge_c + core_period - position;
+
+    // Raise the write
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = ADDR_MARGIN;
+    reg_wdata = MARGIN_WRITTEN;
+    reg_active = 1;
+    reg_active_write = 1;
+    core_left = -1.0;
+    rises = 0;
+    ack_edge = 0;
+    ack_after_left = 0;
+    ack_time = 0.0;
+    fork
+      begin
+        // Drop core_rst_n the lead before A1
+        #(edge_a1 - lead - $realtime);
+        hold_core_reset();
+      end
+      begin
+        // Mark the end of the core reset, the third core_clk edge after the release
+        @(posedge core_rst_n);
+        repeat (3) @(posedge core_clk);
+        core_left = $realtime;
+      end
+      begin
+        // Confirm that A1 is a rising core_clk edge
+        #(edge_a1 - core_period / 4.0 - $realtime);
+        if (core_clk !== 1'b0)
+          fail($sformatf("bench: core_clk is not 0 a quarter cycle before A1 at %0.3f ns", edge_a1));
+        #(core_period / 2.0);
+        if (core_clk !== 1'b1)
+          fail($sformatf("bench: core_clk is not 1 a quarter cycle after A1 at %0.3f ns", edge_a1));
+      end
+      begin
+        // Take reg_ack a quarter period after each ctl_clk edge, edge 1 being C, and
+        // count the edges after the core left its reset
+        level = 0;
+        after_left = 0;
+        for (edges = 1; edges <= REGISTER_EDGES; edges++) begin
+          @(posedge ctl_clk);
+          if (core_left >= 0.0 && $realtime > core_left)
+            after_left++;
+          #(ctl_period / 4.0);
+          if (reg_ack === 1'b1 && !level) begin
+            rises++;
+            if (ack_edge == 0) begin
+              ack_edge = edges;
+              ack_after_left = after_left;
+              ack_time = $realtime - ctl_period / 4.0;
+              reg_req = 0;
+              reg_we = 1'($urandom_range(1));
+              reg_addr = 8'($urandom);
+              reg_wdata = $urandom;
+            end
+          end
+          level = reg_ack === 1'b1;
+        end
+      end
+    join
+    reg_req = 0;
+    reg_active = 0;
+    reg_active_write = 0;
+    reg_lock = 0;
+
+    // Check reg_ack
+    if (reg_ack !== 1'b0)
+      fail($sformatf("MARGIN write: reg_ack still 1 at ctl_clk edge %0d after reg_req rose", REGISTER_EDGES));
+    if (rises != 1)
+      fail($sformatf("MARGIN write: reg_ack rose %0d times by ctl_clk edge %0d, expected once", rises, REGISTER_EDGES));
+    if (ack_edge > 0 && !kept && ack_edge != 4)
+      fail($sformatf("MARGIN write: reg_ack at ctl_clk edge %0d after reg_req rose, expected edge 4", ack_edge));
+    if (ack_edge > 0 && kept && ack_time <= core_left)
+      fail($sformatf("MARGIN write: reg_ack at ctl_clk edge %0d, %0.3f ns before the core left its reset",
+                     ack_edge, core_left - ack_time));
+    else if (ack_edge > 0 && kept && (ack_after_left < 3 || ack_after_left > 4))
+      fail($sformatf("MARGIN write: reg_ack at ctl_clk edge %0d after reg_req rose, edge %0d after the core left its reset, expected edge 3 or 4 after it",
+                     ack_edge, ack_after_left));
+
+    // Read MARGIN back
+    reg_read(ADDR_MARGIN, data);
+    if (data !== expected)
+      fail($sformatf("MARGIN (01) after the core reset expected %08h got %08h", expected, data));
+    cfg_now.margin = int'(data[11:0]);
+    if (point_errors == 0 && kept)
+      note($sformatf("%s: reg_ack at ctl_clk edge %0d, MARGIN %08h written after the reset", point_label, ack_edge, data));
+    else if (point_errors == 0)
+      note($sformatf("%s: reg_ack at ctl_clk edge %0d, MARGIN %08h written, then cleared by the reset", point_label, ack_edge, data));
+    else
+      note($sformatf("%s: reg_ack at ctl_clk edge %0d, MARGIN %08h, %0d errors", point_label, ack_edge, data, point_errors));
+    point_label = "";
+  endtask
+
+  task automatic run_register_in_reset();
+    note("core_rst_n falling 2.875 core_clk cycles before to 2.875 after A1, the first core_clk edge after the ctl_clk edge that takes a MARGIN write");
+    for (int index = 0; index < REGISTER_POINTS; index++)
+      register_reset_point(register_leads[index] * core_period);
+    pulse_all_resets(0);
+    check_result_registers(1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Check the end of the run
 
   task automatic final_checks();
@@ -3023,10 +3179,12 @@ module stb_tb;
       run_headroom();
     if (test_name == "resets" || test_name == "reset_order")
       run_reset_order();
-    if (test_name == "reset_next")
+    if (test_name == "reset_next" || test_name == "resets_all")
       run_next_flash();
-    if (test_name == "reset_next")
+    if (test_name == "reset_next" || test_name == "resets_all")
       run_ready_in_reset();
+    if (test_name == "reset_next" || test_name == "resets_all")
+      run_register_in_reset();
 
     final_checks();
     finish_run();

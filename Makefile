@@ -155,10 +155,16 @@ signoff:
 	tests/probe/run.sh || failed="$$failed probe"; \
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	tests/resets/run.sh || failed="$$failed resets"; \
+	tests/resets/window.sh || failed="$$failed reset_window"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-floorplan-final || failed="$$failed floorplan_final"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# Time the core reset against the next flash's write pointer on the routed top
+.PHONY: check-reset-window
+check-reset-window:
+	tests/resets/window.sh
 
 # Run the reset-order sweep alone with seed 7, whose clock phases differ from
 # those of the run resets, in a build of its own without C++ optimization

@@ -665,3 +665,283 @@ version it reads. Rows whose fix says "Holds" found no fault.
      - Holds.
      - Sign-off check ``crossings`` on the netlists of run
        ``sweep_bench``, built from this RTL: passes at both levels.
+
+Core reset taken from the synchronizer output
+---------------------------------------------
+
+Commit ``a02842d`` lets the sequencer's intake take, ``flash_rdy`` and the
+register port read ``core_synced_n``, the output of the core reset
+synchronizer, besides ``core_reset_n``, the distribution register one edge
+behind it. The change was reviewed against the requirements, the
+specification (sections Function, Resets and Clocks) and the interface
+(sections Flash handshake, Register port, Requests that meet and Resets that
+meet a transfer), with each case worked edge by edge through the RTL. In the
+rows, e0 is the last ``core_clk`` edge before ``core_rst_n`` falls and e1, e2
+and so on are the edges after it, as the interface counts them. The
+synchronizer's first stage takes the fall at e1, ``core_synced_n`` is 0 from
+e2, ``core_reset_n`` from e3, and the top's registers take their reset at e4
+(the lanes at e5). R1, R2 and so on count the edges after ``core_rst_n``
+rises in the same way. Rows whose fix says "Holds" found no fault. Some rows
+quote a directed simulation of the top at zero delay with the RTL of
+``a02842d`` and, for comparison, with its four changed files taken from the
+commit before it, or runs of the bench and of the reset sweep on copies of
+the RTL with one of the three new terms removed. Neither is one of the
+project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-45
+     - Intake, next flash. Flash A's transfer 127 is taken, ``core_rst_n``
+       falls between e0 and e1, and transfer 0 of flash B is accepted at the
+       next ``rast_clk`` edge. B's write pointer step reaches its first stage
+       at e1 at the earliest, so ``entry_valid`` rises after e2 at the
+       earliest, when ``core_synced_n`` is already 0. The entry is not taken
+       at e3, the reset holds it from e4, and the intake read pointer, which
+       no core reset moves, keeps it. From R4 the core discards A's last
+       entries, which are not first-of-flash, and B starts slot 0 whole.
+       Before the change the entry was taken at e3, B's slot was cleared at
+       e4, the rest of B was discarded and C played in its place.
+     - none
+     - Holds.
+     - The sweeps of ``reset_next``, which end bench run ``resets_all``
+       (run ``core_reset_mend``). On this RTL every one of its 51 leads from
+       25 to 985 ps, at three ``rast_clk`` phases, plays B whole. The
+       sequencer without the new ``entry_take`` term loses B at 26 of them,
+       as the RTL before the change does.
+   * - DR-46
+     - Handshake at the reset edges. One slot ready, nothing playing,
+       ``core_rst_n`` falls between e0 and e1. ``flash_rdy`` is sampled 1
+       at e1, e2 and e3 and 0 from e4, because it is registered as 0 at e3
+       from ``core_synced_n``. ``accept`` is ``flash_go`` and the registered
+       ``flash_rdy``, so the port and the sequencer always agree on an
+       accept. A ``flash_go`` at e3 is accepted, the sequencer still updates
+       at e3 because ``core_reset_n`` is still 1 there, and the reset clears
+       the start at e4. No word and no ``flash_last`` follow, as the
+       interface says for a flash accepted before the fourth edge. A
+       ``flash_go`` at e4 is refused. Before the change ``flash_rdy`` was
+       still 1 at e4, the edge at which the reset acts, and the flash was
+       accepted there. The directed simulation shows both.
+     - none
+     - Holds. No port accepts at an edge at which the logic behind it takes
+       its reset.
+     - The sweeps of ``reset_next`` in ``resets_all`` for e4 (12 leads),
+       which fail all 12 on the sequencer without the new ``flash_rdy``
+       term. The accept at e3 is not covered.
+   * - DR-47
+     - The Flash handshake row says that a flash accepted before the fourth
+       edge is lost. A flash that reads its word 0 at e-1 or earlier
+       (accepted at e-2 or earlier while nothing plays) has groups written
+       into the pattern FIFO up to e5, and they are sent, ahead of the next
+       flash when there are fewer than four. In the directed simulation
+       lane 0 sends 1 group of a flash accepted at e-2 and 7 of one accepted
+       at e-8. Only flashes accepted from e-1 to e3 are lost without a
+       word.
+     - minor
+     - Fixed in the documents. The row now says that a flash accepted from
+       the edge before the fall to the third edge after it is lost without
+       a word, and that an earlier one is cut as the pattern word row
+       describes.
+     - The bench's check of every run that each group written before a core
+       reset is sent. The handshake sentence itself is not checked.
+   * - DR-48
+     - Register write across the fall, at zero delay. The ``ctl_clk`` edge C
+       samples ``reg_req`` at 1 for a ``MARGIN`` write of 0x5A5, and e1 is
+       the first ``core_clk`` edge after C. The request shows in the core
+       after e2 and is performed at e3 unless ``core_synced_n`` is 0 there,
+       which is the case exactly when the reset was taken at e1 or earlier.
+       A fall 0.24 ns before e1 performs the write at R4 and ``MARGIN``
+       reads 0x5A5. A fall 0.01 ns after e1 performs it at e3, the reset
+       clears it and ``MARGIN`` reads 0. In a sweep of 17 falls from 1.49 ns
+       before e1 to 2.51 ns after it, each write is performed once and the
+       outcome changes exactly at e1. Before the change it changed at e0,
+       so a request that crossed after the fall was performed and cleared.
+     - none
+     - Holds at zero delay. DR-50 gives the boundary on silicon.
+     - The register case of ``reset_next`` in ``resets_all`` (16 falls
+       from 2.875 cycles before to 2.875 cycles after e1) and the reset
+       sweep ``tests/resets``.
+   * - DR-49
+     - The register port's new term is not checked. With ``core_synced_n``
+       removed from ``access_valid`` and the rest of the change kept, the
+       reset sweep ``tests/resets`` passes from both start states, and so do
+       bench runs ``resets``, ``resets_all`` with seeds 3 and 5, ``random``
+       with seeds 1, 2 and 4, ``reset_next`` and ``reset_order``. The
+       register sweep only asks for one access and one boundary, which the
+       old term also gives, one edge earlier.
+     - minor
+     - Fixed. The register case of ``reset_next`` lets ``core_rst_n`` fall
+       at 16 leads around e1 of a ``MARGIN`` write and expects the written
+       value before e1 and 0 after it. On the RTL before the change it
+       fails at the six leads in the cycle before e1.
+     - The register case of ``reset_next`` in ``resets_all``.
+   * - DR-50
+     - Edge counts from the reset pins on silicon. The interface counts
+       edges from the fall at the pins, but the reset reaches its first
+       stage up to 31.1 ps after the pin (SS, routed top), and
+       ``core_clk`` reaches that stage from 286 ps after its pin edge, so a
+       fall up to about 0.23 ns after a pin edge is taken by that edge, one
+       edge earlier than counted. A ``MARGIN`` write whose ``core_rst_n``
+       falls 0.2 ns after e1 at the pins is then blocked at e3 and performed
+       after the reset, and the written value stays, where the register row
+       says that it is cleared. The request's own crossing (up to 0.8 ns
+       from its ``ctl_clk`` launch) moves the boundary further. Under the
+       0.8 ns bound of the reset a fall up to about 0.5 ns before a pin edge
+       is taken one edge late, and ``flash_rdy`` is then still 1 at the
+       counted fourth edge. The reset then acts at the fifth, so no accept
+       meets it, and every outcome other than the side of the register
+       boundary is unchanged.
+     - minor
+     - Fixed in the documents. *Hexastyle-STB interface*, section Resets
+       that meet a transfer, says that edges are counted at the pins as a
+       simulation without delays sees them, that the synchronizer samples
+       0.15 to 0.25 ns after each edge at the pin, and that an access near
+       the register row's boundary can land on either side, performed once.
+       The one-edge-late case under the 0.8 ns bound is not stated, since
+       the laid-out reset takes at most 31.1 ps.
+     - Not covered. The bench has no delays.
+   * - DR-51
+     - Release. ``core_synced_n`` is 1 from R2 and ``core_reset_n`` from R3.
+       Every new term is ANDed with ``core_reset_n`` or sits in the else
+       branch of its reset, so at R3 nothing is taken, no access is
+       performed and ``flash_rdy`` is registered 0, as before the change.
+       An entry held through the reset is taken from R4, and a held access is
+       performed at R4, once, with the written value kept (the directed
+       sweep of DR-48 performs it at R4 in every case). Nothing is lost or
+       taken twice at the release.
+     - none
+     - Holds. Release timing is unchanged.
+     - Bench runs ``reset_next``, ``resets`` and ``resets_all`` and the
+       reset sweep ``tests/resets``, all passing on this RTL.
+   * - DR-52
+     - The cycle before e3, with ``core_synced_n`` 0 and ``core_reset_n``
+       1. ``load`` is set only in the branch that sets ``entry_take``, so no
+       word is loaded without its take, and the totalizer and the holding
+       gates see no new word. A held bank write, the totalizer stages, a
+       slot becoming ready, a flash ending and a pending start may still
+       advance at e3. The reset clears all of them at e4 except the bank
+       contents, written into a slot that the reset frees, and the
+       totalizer's data registers, which the next first word reloads.
+       ``flash_rdy`` is already 0, so a slot made ready at e3 is never
+       shown. A read command registered at e3 is carried out by the bank at
+       e4, but ``read_done`` is cleared there and no word reaches a lane.
+     - none
+     - Holds.
+     - Bench runs ``reset_next`` and ``resets``, passing on this RTL.
+   * - DR-53
+     - Minimum length. At exactly 32 cycles ``core_synced_n`` is 0 from e2
+       to R2 and ``core_reset_n`` from e3 to R3, so the top takes its reset
+       at e4 to R3 and the lanes at e5 to R4, 32 edges each. The one-edge
+       lead holds for any length, since ``core_reset_n`` is
+       ``core_synced_n`` one edge later, so an edge at which
+       ``core_synced_n`` reads 0 takes nothing and the next one resets the
+       top. A second reset that falls between R2 and R3 of the first leaves
+       one edge (R4) at which an entry held through the first reset can be
+       taken, and that entry is then lost to the second reset. It was
+       accepted before the second fall, so no rule is broken.
+     - none
+     - Holds.
+     - Bench runs ``reset_next`` and ``resets`` and the four-state reset
+       check, each with 32-cycle core resets.
+   * - DR-54
+     - Other crossed inputs that the change leaves alone. The intake read
+       side clears its pointer from ``following_n`` and the synchronized
+       write pointer, never from the core reset, and ``entry_valid`` also
+       reads ``following_n``, so a clear notice cannot meet a take. In the
+       lane, which registers the reset once more, the core side takes only
+       the synchronized ``tx_clk`` read pointer, for full, and the
+       synchronized ``tx_rst_n``. A stale pointer or a late notice at e4 or
+       e5 can only drop a word, never write one twice, and the reset clears
+       ``dropping`` at e5. The lane accepts no transfer from another domain.
+       The ``rast_clk`` side still learns of the reset from ``core_reset_n``,
+       and the entries it accepts meanwhile stay in the FIFO.
+     - none
+     - Holds. The lane needs no change.
+     - Bench runs ``resets`` (with the reset order sweep), ``resets_all``
+       and ``reset_order``.
+   * - DR-55
+     - The register port's core half clears its acknowledge on
+       ``!core_reset_n && ctl_reset_notice``, where the notice has crossed
+       from ``ctl_clk`` while the request may still read 1 in the core. A
+       ``MARGIN`` write of 0x5A5 is sampled at C, ``core_rst_n`` falls at
+       C + 0.5 ns and the write is performed at e3. ``ctl_rst_n`` falls at
+       C + 19.9 ns for 200 ns and ``core_rst_n`` rises at C + 45 ns. The
+       notice reaches the core at about C + 41.5 ns and clears the
+       acknowledge, ``request_level`` falls only at the ``ctl_clk`` edge of
+       C + 60 ns, and the core leaves its reset before the request does, so
+       the write is performed a second time and ``MARGIN`` reads 0x5A5. With
+       the core reset released at C + 70 ns or later it is performed once
+       and ``MARGIN`` reads 0. The RTL before the change does the same. The
+       two resets overlap by 25 ns here, and the 160 ns overlap of the
+       specification, section Resets, rules this out only if it is read as
+       applying to any two resets that are low at the same time.
+     - minor
+     - Open, and listed in the README. Saying in the specification that any
+       two resets that are low at the same time must stay low together for
+       at least 8 ``ctl_clk`` cycles, or clearing the acknowledge on the
+       notice only once ``request_synced`` is 0, would remove the case.
+     - Not covered. No run overlaps a core and a ``ctl_clk`` reset by less
+       than 160 ns.
+   * - DR-56
+     - Intake on silicon. The change relies on the reset reaching its first
+       stage no later than a pointer step that left after the fall, but the
+       constraints let the reset take 0.8 ns and bound only the maximum of
+       the pointer's path. With the reset at 0.8 ns and B's transfer 0 accepted 0.3 ns
+       after the fall at the pins, the pointer reaches its stage 0.45 ns
+       after the fall (from 152 ps after the ``rast_clk`` edge) and the
+       reset at 0.8 ns. A ``core_clk`` edge between the two takes the
+       pointer alone, the entry shows one edge before ``core_synced_n``
+       falls and is taken, and B is lost as in DR-45 before the change. The
+       routed top needs a lead of -103.0 ps at FF and -175.3 ps at SS
+       (reset at most 14.4 and 31.1 ps), so any lead of 0 or more keeps B,
+       with margin for a late resolution of either first stage. The
+       crossings check does not judge this reconvergence of two
+       synchronizers.
+     - minor
+     - Holds as laid out. Keep the window check in ``make signoff``,
+       because the constraints do not keep the row. The reset's bound is
+       0.8 ns, and the pointer's path has no minimum. At FF the reset may
+       take at most 117 ps on this layout (151.8 ps pointer, less 24.6 ps
+       of clock spread and 9.8 ps of setup).
+     - ``make check-reset-window``, part of ``make signoff``, on the top
+       routed from this RTL (FF -103.0 ps, SS -175.3 ps, a reset input made
+       400 ps late is caught at 297.0 ps, run ``core_reset_mend``).
+   * - DR-57
+     - Scan, four-state values, glitches and crossings. ``core_synced_n`` is
+       the synchronizer's last stage, which the crossings check lets feed
+       any logic, and it stays paired with its first stage in the chain. In
+       shift every flop takes scan data, so its new fanout has no effect.
+       ``flash_rdy`` is still the output of a flop and cannot glitch. At
+       power-up an unknown ``core_synced_n`` reaches only terms ANDed with
+       ``core_reset_n`` or the else branch of its reset, which is 0 from the
+       third edge. The second stage now drives a few dozen gates across the
+       strip instead of five flops, but its value has had a whole cycle to
+       settle.
+     - none
+     - Holds.
+     - Four-state reset check ``tests/xcheck`` on this RTL (0 unknown
+       control output samples), the scan shift simulation and sign-off
+       check ``crossings`` on the top routed from it (run
+       ``core_reset_mend``).
+   * - DR-58
+     - *Hexastyle-STB specification*, section RTL freeze, still names
+       ``9b3524b`` as the last commit that changed ``rtl/`` and says that
+       the routed layouts and their sign-off runs were made on it.
+       ``a02842d`` changes the top's RTL, so the routed top, its netlists,
+       equivalence, crossings, scan and mutant runs and the hand-off views
+       are of the RTL before the change, and the new paths from
+       ``u_reset_control.u_core_sync`` to ``entry_take`` (the intake read
+       pointer, the eight holding gates and the totalizer), ``flash_rdy``
+       and ``access_valid`` (every register enable) have never been timed.
+       The lane's RTL is unchanged. The README also says that the commits
+       after its run change only documents and run records.
+     - minor
+     - Fixed. The top was rebuilt from ``a02842d`` and signed off again,
+       and the section and the README name the commit.
+     - Run ``core_reset_mend``.

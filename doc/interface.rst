@@ -86,7 +86,11 @@ Case                                                Outcome
                                                     ``flash_last`` and ``flash_alarm`` from the
                                                     fifth, the first edge after the fall
                                                     counting as the first. A flash accepted
-                                                    before the fourth edge is lost.
+                                                    from the edge before the fall to the
+                                                    third edge after it is lost without a
+                                                    word. An earlier one is cut as the
+                                                    pattern word row of Resets that meet a
+                                                    transfer describes.
 ==================================================  ===============================================
 
 ``flash_last`` is a one-cycle pulse 8 cycles after the read of the flash's last
@@ -196,6 +200,11 @@ Resets that meet a transfer
 A reset can meet a transfer between two clocks in any cycle. The outcome does
 not depend on the cycle except where the table names the cycle that decides.
 Each row is swept over every cycle of one transfer by the reset sweep test.
+Edges are counted at the pins, as a simulation without delays sees them. On
+the laid-out block the core's reset synchronizer samples 0.15 to 0.25 ns after
+each ``core_clk`` edge at the pin (FF and SS, run ``core_reset_mend``), so a fall in that time after an edge is
+taken by it, one edge earlier than counted, and an access near the boundary
+of the register row can land on either side of it, performed once.
 
 =======================================================  ========================================================
 Case                                                     Outcome
@@ -203,15 +212,26 @@ Case                                                     Outcome
 ``ctl_rst_n`` in any ``ctl_clk`` cycle of an access,     The core side finishes the access, so a write lands.
 from the first edge that sees ``reg_req``                ``reg_ack`` stays 0 in the reset, and an access in the
                                                          first cycle after it is served normally.
-``core_rst_n`` in any ``core_clk`` cycle of an access    The access is performed once. If it reached the core
-                                                         before the reset took hold, the reset then clears the
-                                                         register. Otherwise it is performed after the reset
-                                                         ends and the written value stays.
+``core_rst_n`` in any ``core_clk`` cycle of an access    The access is performed once. When ``core_rst_n``
+                                                         falls after the first ``core_clk`` edge that follows
+                                                         the ``ctl_clk`` edge sampling ``reg_req`` at 1, it is
+                                                         performed and the reset then clears the register.
+                                                         Otherwise it is performed after the reset ends and
+                                                         the written value stays.
 ``rast_rst_n`` in any ``rast_clk`` cycle around          The flash stays and plays if transfer 127 was accepted
 transfer 127 of a flash                                  before ``dose_ready`` fell, and is lost otherwise. The
                                                          next flash plays whole.
 ``core_rst_n`` in any ``core_clk`` cycle around          The flash is lost, even when its last transfer was
-transfer 127 of a flash                                  taken. The next flash plays whole.
+transfer 127 of a flash                                  taken. The next flash plays whole when its first
+                                                         transfer is accepted after ``core_rst_n`` falls. On
+                                                         silicon this needs a lead of up to 0.67 ns. The
+                                                         reset may take 0.8 ns from its pin to its first
+                                                         synchronizer stage, the next flash's first write
+                                                         pointer step reaches its own stage from 152 ps after
+                                                         the ``rast_clk`` edge at the pin, and ``core_clk``
+                                                         reaches the two stages up to 25 ps apart (FF, run
+                                                         ``core_reset_mend``). As laid out the reset takes at
+                                                         most 31 ps, and any lead above 0 keeps the flash.
 ``core_rst_n`` in any ``core_clk`` cycle of a pattern    Every group written to the pattern FIFO before the
 word's crossing                                          reset is sent, and no group written from the sixth
                                                          ``core_clk`` edge after ``core_rst_n`` falls on, the

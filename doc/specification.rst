@@ -308,8 +308,12 @@ scan flip-flops of ASAP7 have no asynchronous reset, so every register is
 reset synchronously from a reset synchronizer (``stb_reset_sync``, two
 flops). The
 clock must run while its reset is held. The ``core_clk`` reset is synchronized
-at the top and reaches the lanes through registers. A domain in reset tells
-the partner domains that act on it through two-flop synchronizers.
+at the top and reaches the top's registers and the lanes through registers.
+The sequencer's intake take, ``flash_rdy`` and the register port act on the
+synchronizer's output, one edge earlier, so an input that crosses through a
+two-flop synchronizer after ``core_rst_n`` falls is not taken before the reset
+acts. A domain in reset tells the partner domains that act on it through
+two-flop synchronizers.
 
 FIFO pointers are cleared only when both sides of the FIFO are in reset, and
 the write side decides. It requests a clear while it sees its own reset
@@ -509,8 +513,11 @@ reason from a report, a review finding or a failing test. Commits ``3cd49ef``
 and ``9b3524b`` changed the pointer clear of both clock-crossing FIFOs
 (section Resets), because a search of lane mutants found an old pattern word
 sent after a ``tx_clk`` reset that starts a few cycles after a core reset
-ends. The routed layouts of both levels and their whole sign-off runs are
-made on ``9b3524b``, the last commit that changed ``rtl/``.
+ends. Commit ``a02842d`` lets the top's core blocks that take crossed inputs
+act on the reset synchronizer's output (section Resets), because a bench run
+lost the flash after a core reset that fell just before its first transfer.
+It changes only the top's RTL. The lane's layout is made on ``9b3524b`` and
+the top's on ``a02842d``, the last commit that changed ``rtl/``.
 
 The outline at the freeze is the following.
 

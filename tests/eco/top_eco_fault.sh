@@ -53,10 +53,10 @@ run_case late_output \
   'set_output_delay {*}$reference(core_clk) -max 990 [get_ports flash_last]' \
   'eco: the final layout misses setup or hold'
 
-# Load one net of the scan enable's tree with 2 pF of wire, more than any buffer
-# may drive
+# Load the nets of the scan enable's tree with 2 pF of wire each, more than any
+# buffer may drive. The pattern takes whatever names the tree builder gave them.
 run_case heavy_scan_enable \
-  'set_load 2000 [get_nets scan_en_tree_1_0_net]' \
+  'set_load 2000 [get_nets scan_en_tree_*_net]' \
   'eco: the final layout breaks'
 
 echo "top_eco_fault: $passed passed, $failed failed"

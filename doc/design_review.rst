@@ -79,10 +79,10 @@ First round
        budget), and hold repair on top-to-lane bits counted in the
        hold-buffer cap.
      - Clock targets script (``tests/targets``) on the final layouts of run
-       ``top_clock_window``: top ``core_clk`` sinks at most 328.2 ps and
-       ``rast_clk`` sinks at most 247.9 ps against the 350 ps cap, lane
-       flops at most 380.0 ps against 595 ps, ``core_clk`` across the
-       hierarchy 293.2 to 380.0 ps (86.8 ps). The first routed layouts had
+       ``core_reset_mend``: top ``core_clk`` sinks at most 337.5 ps and
+       ``rast_clk`` sinks at most 247.8 ps against the 350 ps cap, lane
+       flops at most 380.3 ps against 595 ps, ``core_clk`` across the
+       hierarchy 307.0 to 380.3 ps (73.3 ps). The first routed layouts had
        top sinks at 389 ps, which the top's trunk redesign closed (run
        ``stb_top_clock_trunk``).
    * - DR-08
@@ -178,12 +178,14 @@ Second round
      - One window of 320 to 420 ps for every ``core_clk`` sink at both
        levels, with the lane's internal budget derived from it.
      - Clock targets script on the final layouts of run
-       ``top_clock_window``: ``core_clk`` sinks at 293.2 to 380.0 ps,
-       86.8 ps across the hierarchy. The top sinks start inside the
-       specification's plan (from 293.2 ps against 290 ps); the lane flops
-       start up to 7.5 ps earlier than planned (from 322.5 ps against
-       330 ps), which the README lists as a weakness. On the layouts of run
-       ``sweep_bench`` the window was 285.6 to 380.0 ps (94.4 ps).
+       ``core_reset_mend``: ``core_clk`` sinks at 307.0 to 380.3 ps,
+       73.3 ps across the hierarchy. The top sinks lie inside the
+       specification's plan (307.0 to 337.5 ps against 290 to 340 ps). The
+       lane flops, each lane's latest less its 57.5 ps skew, start up to
+       9.2 ps earlier than planned (from 320.8 ps against 330 ps), which the
+       README lists as a weakness. On the layouts of run ``sweep_bench`` the
+       window was 285.6 to 380.0 ps (94.4 ps), and on those of run
+       ``top_clock_window`` 293.2 to 380.0 ps (86.8 ps).
 
 Floorplan change
 ----------------
@@ -311,10 +313,13 @@ are listed as weaknesses in the README.
        now brings each padded or gated top branch into its window, and on
        the final layouts of run ``top_clock_window`` the top sinks arrive at
        293.2 to 328.2 ps and ``rast_clk`` at 230.8 to 247.9 ps, inside the
-       plan, with 86.8 ps across the hierarchy. The lane flops still arrive
-       at 322.5 to 380.0 ps, up to 7.5 ps before the plan, with a lane skew
-       of 57.5 ps read from the top; a trial that sized early lane leaves
-       down did not move the skew (run ``top_clock_window``). Both are
+       plan, with 86.8 ps across the hierarchy. The top rebuilt from
+       ``a02842d`` keeps them inside it (307.0 to 337.5 ps and 231.2 to
+       247.8 ps, 73.3 ps across the hierarchy, run ``core_reset_mend``). The
+       lane flops still arrive up to 9.2 ps before the plan (from 320.8 ps),
+       with a lane skew of 57.5 ps read from the top; a trial that sized
+       early lane leaves down did not move the skew (run
+       ``top_clock_window``). Both are
        inside the requirements' limits but off the plan, and the README
        lists them as a weakness.
    * - DR-23

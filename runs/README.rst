@@ -82,6 +82,9 @@ Lane, leaves sized (trial) ECO        +23.0     0         +3.9      -          0
 Top, ECO stage faults      ECO        -251.8    -         -         -          -      -           ``top_clock_window``
 Lane, clock window, clean  sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``top_clock_window``
 Top, clock window, clean   sign-off   +32.6     0         +6.8      0          322    2,840       ``top_clock_window``
+Top, ECO stage faults      ECO        -248.2    -         -         -          -      -           ``core_reset_mend``
+Lane, core reset, clean    sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``core_reset_mend``
+Top, core reset, clean     sign-off   +33.1     0         +5.3      0          322    2,820       ``core_reset_mend``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are

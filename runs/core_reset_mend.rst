@@ -86,13 +86,15 @@ by the sign-off's count (10,402 before), and 21,055 are placed.
 
 The top's ``record`` item compares the figures with ``runs/signoff.csv``,
 written by the run before. The new top's wire is 2.5% shorter, so the top's
-figures were recorded again with ``--record`` on the same layout, which then
-gave the verdict below. Every own script of ``make signoff`` passed in the
-clean checkout, the reset window check among them.
+figures were recorded again with ``--record`` on the same layout in the
+working tree, a whole run in which the ``record`` item does not apply. A
+whole run of the top against the new figures was not made. Every own script
+of ``make signoff`` passed in the clean checkout, the reset window check
+among them.
 
 ::
 
-    SIGNOFF OPEN stb_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN stb_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
 =============================================  ======================  ======================
 Figure                                         ``top_clock_window``    ``core_reset_mend``

@@ -58,12 +58,12 @@ Top, drc row again         sign-off   -         -         -         -          3
 Lane, leaf stitch in flow  sign-off   +6.2      0         +6.9      -          0      2,756       ``restitch_adopted``
 Top, leaf stitch in flow   sign-off   +31.4     0         +5.0      -          332    2,720       ``restitch_adopted``
 Top, its 450 drc windows   sign-off   -         -         -         -          374    -           ``restitch_adopted``
-Lane, FIFO clear, tracker   route      -         -         -         1 edge     -      -           ``fifo_clear``
-Lane, regions overlapping   sign-off   +40.8     0         +1.2      0 edges    0      2,732       ``fifo_clear``
-Lane, enable buffers out    sign-off   -         -         -         0 edges    -      -           ``fifo_clear``
-Lane, FIFO clear            sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``fifo_clear``
-Top on that lane            sign-off   +32.6     0         +7.3      0          322    2,840       ``fifo_clear``
-Top, 19 drc draws           sign-off   -         -         -         -          340    -           ``fifo_clear``
+Lane, FIFO clear, tracker  route      -         -         -         1 edge     -      -           ``fifo_clear``
+Lane, regions overlapping  sign-off   +40.8     0         +1.2      0 edges    0      2,732       ``fifo_clear``
+Lane, enable buffers out   sign-off   -         -         -         0 edges    -      -           ``fifo_clear``
+Lane, FIFO clear           sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``fifo_clear``
+Top on that lane           sign-off   +32.6     0         +7.3      0          322    2,840       ``fifo_clear``
+Top, 19 drc draws          sign-off   -         -         -         -          340    -           ``fifo_clear``
 Lane, its 55 drc windows   sign-off   -         -         -         -          0      -           ``restitch_adopted``
 Lane, sweep in the bench   sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``sweep_bench``
 Top, sweep in the bench    sign-off   +32.6     0         +7.3      0          322    2,840       ``sweep_bench``
@@ -78,13 +78,14 @@ Top, ECO stops, clean      sign-off   +32.6     0         +7.3      0          3
 Top, drc row again         sign-off   -         -         -         -          322    -           ``top_clock_window``
 Top, 319 of 450 windows    sign-off   -         -         -         -          322    -           ``top_clock_window``
 Top, clock branches        ECO        +31.5     0         +9.5      -          0      2,840       ``top_clock_window``
-Lane, leaves sized (trial) ECO        +23.0     0         +3.9      -          0      2,741       ``top_clock_window``
+Lane, leaves sized, trial  ECO        +23.0     0         +3.9      -          0      2,741       ``top_clock_window``
 Top, ECO stage faults      ECO        -251.8    -         -         -          -      -           ``top_clock_window``
 Lane, clock window, clean  sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``top_clock_window``
 Top, clock window, clean   sign-off   +32.6     0         +6.8      0          322    2,840       ``top_clock_window``
 Top, ECO stage faults      ECO        -248.2    -         -         -          -      -           ``core_reset_mend``
 Lane, core reset, clean    sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``core_reset_mend``
 Top, core reset, clean     sign-off   +33.1     0         +5.3      0          322    2,820       ``core_reset_mend``
+Top, 33 drc draws          sign-off   -         -         -         -          352    -           ``core_reset_mend``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
@@ -93,7 +94,8 @@ trial global route in place of an overflow figure. Hold after the clock tree
 is the worst over the corners loaded; the sign-off rows give the fast corner.
 The top's DRC markers (350 on an earlier layout, 190 to 398 a draw on the
 release layout, 164 to 374 on the leaf stitch layout, 172 to 364 on the layout
-of ``fifo_clear``, the most in the row) are M4 spacing at the banks' own pin
+of ``fifo_clear``, 180 to 352 on that of ``core_reset_mend``, the most in the
+row) are M4 spacing at the banks' own pin
 edges. The trial rows are builds that the flow does not use. The ECO fault rows give
 the worst setup of the late output case, whose stage stopped as it must.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -87,14 +87,16 @@ by the sign-off's count (10,402 before), and 21,055 are placed.
 The top's ``record`` item compares the figures with ``runs/signoff.csv``,
 written by the run before. The new top's wire is 2.5% shorter, so the top's
 figures were recorded again with ``--record`` on the same layout in the
-working tree, a whole run in which the ``record`` item does not apply. A
-whole run of the top against the new figures was not made. Every own script
-of ``make signoff`` passed in the clean checkout, the reset window check
-among them.
+working tree, a whole run in which the ``record`` item does not apply, and
+the figures were committed (``596cccb``). A whole run of the top against
+them (``--out build/signoff/stb_top_check``, three threads) then passed its
+``record`` item. Every own script of ``make signoff`` passed in the clean
+checkout, the reset window check among them.
 
 ::
 
     SIGNOFF OPEN stb_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN stb_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
 
 =============================================  ======================  ======================
 Figure                                         ``top_clock_window``    ``core_reset_mend``
@@ -128,8 +130,29 @@ reads ``u_totalizer.add_last``, with the copy whose 3,358 scan inputs are
 tied to 0 proved.
 
 The ``drc`` tool row was tried again. The whole run gives 322 markers of the
-banks' M4.S.2 in 90 windows, and the seeds drawn on this layout are listed
-in the README.
+banks' M4.S.2 in 90 of the 450 windows. The layout is new, so 32 seeds
+(``--only drc --seed``, each with its own ``--out``, up to three at a time at
+four threads) drew more: 101, 108, 118, 13, 162, 17, 188, 200, 238, 278,
+279, 282, 283, 294, 307, 330, 340, 341, 343, 359, 392, 404, 407, 408, 419,
+422, 424, 58, 66, 7, 9 and 99.
+
+======================================  ==============================
+Draws on the new layout                 33 (the whole run and 32 seeds)
+M4.S.2 markers a draw                   180 to 352
+Other failing rules                     none
+Windows covered                         428 of 450
+Draws checked by ``tests/drc/run.sh``   27, all 280 pin sites marked
+======================================  ==============================
+
+``tests/drc/run.sh`` on the whole run and the first 26 seeds placed every
+marker between two shapes of one bank's abstract, on the pin's own access
+wire and with no other routed metal within 40 nm. 34 of its verdicts
+passed, those of its bad copies among them. Its
+27 strict verdicts, which count those access wires, fail as in every earlier
+run, and so does its window verdict, since 22 windows (17, 58, 67, 68, 92,
+95, 114, 140, 178, 186, 225, 229, 234, 243, 262, 294, 308, 318, 330, 382,
+391 and 403) were not drawn. The seeds were stopped to land, and six draws
+were not checked marker by marker.
 
 What is not covered
 -------------------

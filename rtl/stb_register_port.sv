@@ -76,13 +76,14 @@ module stb_register_port (
   // output shows the reset no later than the request.
   assign access_valid = request_synced && !acknowledge_level && core_reset_n && core_synced_n;
 
-  // Clear the core half only with both sides in reset, so an access is never repeated
+  // Lower the acknowledge only once the crossed request has fallen, in reset
+  // or not, so an access is never repeated. The read data is cleared with both
+  // sides in reset, once the request has fallen.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n && ctl_reset_notice) begin
+    if (!request_synced) begin
       acknowledge_level <= 1'b0;
-      read_data <= '0;
-    end else if (!request_synced) begin
-      acknowledge_level <= 1'b0;
+      if (!core_reset_n && ctl_reset_notice)
+        read_data <= '0;
     end else if (access_valid) begin
       acknowledge_level <= 1'b1;
       read_data <= access_write ? 32'd0 : access_read_data;

@@ -120,9 +120,15 @@ The port is a four-phase handshake on ``ctl_clk``. You raise ``reg_req`` with
 access in the core domain and raises ``reg_ack`` with ``reg_rdata`` valid, you
 lower ``reg_req``, and the block lowers ``reg_ack``. Hold the inputs until
 ``reg_ack`` is 1, and raise ``reg_req`` again only after ``reg_ack`` has
-fallen. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and after a write. ``reg_ack``
-rises 4 ``ctl_clk`` cycles after ``reg_req``, or 5 when ``reg_req`` rises in
-the cycle after ``reg_ack`` falls, with the core out of reset.
+fallen. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and after a write.
+
+The port takes a request at the first ``ctl_clk`` edge that samples
+``reg_req`` at 1, but at none before the third ``ctl_clk`` edge after the edge
+at which ``reg_ack`` falls, or before the third edge after ``ctl_rst_n`` rises
+(the first edge after the rise counts as the first). With the core out of
+reset, ``reg_ack`` rises at the third ``ctl_clk`` edge after the one that takes
+the request. That is 4 cycles after ``reg_req``, or 5 when ``reg_req`` rises in
+the cycle after ``reg_ack`` falls or after ``ctl_rst_n`` rises.
 
 Registers
 ---------
@@ -160,8 +166,10 @@ Requests that meet
 =======================================================  ========================================================
 Case                                                     Outcome
 =======================================================  ========================================================
-Write to ``ORDER``\ *k* or ``MARGIN`` in the cycle in    The starting flash uses the old value. The new value is
-which a flash starts                                     used from the next flash on.
+Write to ``ORDER``\ *k* or ``MARGIN`` performed at the   That flash uses the old value, and the next flash the
+``core_clk`` edge at which a flash starts, the edge      new one. A write performed one edge earlier is used by
+before it reads its word 0 (the edge that accepts it     the flash.
+when nothing plays)
 Write to ``ORDER``\ *k* or ``MARGIN`` while a flash      The register changes at once, the playing flash keeps
 plays                                                    the values it took at its start.
 Write of an order code that is not a permutation of      Refused. The entry keeps its value and
@@ -189,10 +197,9 @@ the table                                                flash start, so the ord
 
 An access is performed at the third ``core_clk`` edge after the ``ctl_clk``
 edge that first samples ``reg_req`` at 1, when the crossing adds no delay, so
-a testbench can place a flash start or a column check exactly on it. A write in the
-start cycle of a flash is not used by that flash, and one in the cycle before
-is. A read in the cycle of a column check update returns the value before it,
-and a clear of ``COLUMN_ALARM`` in that cycle leaves the bit set.
+a testbench can place a flash start or a column check exactly on it. A read in
+the cycle of a column check update returns the value before it, and a clear of
+``COLUMN_ALARM`` in that cycle leaves the bit set.
 
 Resets that meet a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

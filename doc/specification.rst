@@ -97,11 +97,9 @@ slot. The division takes one quotient bit a cycle, so a slot becomes ready
 21 cycles after its last word is taken. A discarded partial flash
 clears the accumulator.
 
-At the start of play the lane ceiling is taken as
+When its flash starts, each lane takes the ceiling
 
     *C* = min(ceil(*S*/15) + ``MARGIN``, 4,095)
-
-with the margin in force in the cycle before the flash starts.
 
 Flash sequencer and handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,15 +107,14 @@ Flash sequencer and handshake
 ``flash_rdy`` is 1 when a slot is ready, no start is pending, and the core is
 out of reset. A flash is accepted in each ``core_clk`` cycle in which
 ``flash_go`` and ``flash_rdy`` are both 1. ``flash_go`` while ``flash_rdy`` is
-0 has no effect. When nothing plays, the bank reads word 0 at the ``core_clk``
-edge after the one that accepts the flash. Otherwise the flash is pending and
-reads its word 0 two cycles after the last read of the flash that plays, so
-that flashes play back to back, 256 cycles apart. A pending start ends in the
-cycle before its word 0 is read.
-
-A flash that starts at cycle *r* reads word *w* of all four lanes at cycle
-*r* + 2\ *w*, from bank *w* mod 2. The order table, the margin and the lane
-ceilings are taken at cycle *r* and held for the whole flash. Reads have
+0 has no effect. When nothing plays, a flash starts at the ``core_clk`` edge
+that accepts it. Otherwise it is pending and starts at the edge after the last
+read of the flash that plays, so that flashes play back to back, 256 cycles
+apart. A flash that starts at edge *r* reads word *w* of all four lanes at edge
+*r* + 1 + 2\ *w*, from bank *w* mod 2. It takes the order table, the margin
+and the lane ceilings at its start and holds them for the whole flash. A write
+that meets the start is described in *Hexastyle-STB interface*, section
+Requests that meet. Reads have
 priority over writes. A write that meets a read on its bank waits in a
 one-word holding register of that bank and is written in the next free cycle.
 
@@ -313,7 +310,8 @@ The sequencer's intake take, ``flash_rdy`` and the register port act on the
 synchronizer's output, one edge earlier, so an input that crosses through a
 two-flop synchronizer after ``core_rst_n`` falls is not taken before the reset
 acts. A domain in reset tells the partner domains that act on it through
-two-flop synchronizers.
+two-flop synchronizers. A partner acts on the notice only once the crossed
+request or pointer that it must clear has fallen.
 
 FIFO pointers are cleared only when both sides of the FIFO are in reset, and
 the write side decides. It requests a clear while it sees its own reset
@@ -509,15 +507,9 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``059efbc``. Since then an RTL change needs a
-reason from a report, a review finding or a failing test. Commits ``3cd49ef``
-and ``9b3524b`` changed the pointer clear of both clock-crossing FIFOs
-(section Resets), because a search of lane mutants found an old pattern word
-sent after a ``tx_clk`` reset that starts a few cycles after a core reset
-ends. Commit ``a02842d`` lets the top's core blocks that take crossed inputs
-act on the reset synchronizer's output (section Resets), because a bench run
-lost the flash after a core reset that fell just before its first transfer.
-It changes only the top's RTL. The lane's layout is made on ``9b3524b`` and
-the top's on ``a02842d``, the last commit that changed ``rtl/``.
+reason from a report, a review finding or a failing test. The lane's layout is
+made on ``9b3524b`` and the top's on ``eefe742``, the last commit that changed
+``rtl/``.
 
 The outline at the freeze is the following.
 

@@ -1278,17 +1278,19 @@ module stb_tb;
     hold_core_reset();
   endtask
 
-  task automatic hold_core_reset();
+  // Hold core_rst_n low from now for the given number of core_clk edges, at least the
+  // minimum of 32, and raise it at the negative edge after the last of them
+  task automatic hold_core_reset(int cycles = 32);
     core_rst_n = 0;
     in_core_reset = 1;
     flash_rdy_fall = -1;
     core_reset_edge = core_cycle;
     core_reset_cuts(core_cycle, 1);
     core_quiet_from = core_cycle + 6;
-    core_quiet_to = core_cycle + 32;
+    core_quiet_to = core_cycle + cycles;
     rast_quiet_from = rast_edges + 6;
-    rast_quiet_to = rast_edges + int'(32.0 * core_period / rast_period);
-    repeat (32) @(posedge core_clk);
+    rast_quiet_to = rast_edges + int'(real'(cycles) * core_period / rast_period);
+    repeat (cycles) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1;
     core_release_cycle = core_cycle;
@@ -2920,6 +2922,46 @@ module stb_tb;
   real register_leads [REGISTER_POINTS] = '{2.875, 1.875, 1.025, 0.975, 0.875, 0.625, 0.375, 0.125,
                                             0.025, -0.025, -0.125, -0.375, -0.625, -0.875, -1.875, -2.875};
 
+  // Take the port and find C, the ctl_clk edge that first samples reg_req when it rises
+  // now, and A1, the first core_clk edge after C. C is at least the third ctl_clk edge
+  // after the release of a reset of all domains or after the edge at which reg_ack fell,
+  // the first at which the port takes a request. Returns a quarter period after the edge
+  // before C.
+  task automatic find_register_edges(output real edge_c, output real edge_a1);
+    real position;
+    @(posedge ctl_clk);
+    while (reg_lock)
+      @(posedge ctl_clk);
+    reg_lock = 1;
+    @(posedge ctl_clk);
+    edge_c = $realtime + ctl_period;
+    #(ctl_period / 4.0);
+    position = cycle_position(edge_c);
+    if (position > core_period - 0.001)
+      position = 0.0;
+    edge_a1 = edge_c + core_period - position;
+  endtask
+
+  // Raise a write on the port that the caller holds
+  function automatic void raise_register_write(input logic [7:0] address, input logic [31:0] data);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_active = 1;
+    reg_active_write = 1;
+  endfunction
+
+  // Confirm that A1 is a rising core_clk edge
+  task automatic confirm_edge_a1(real edge_a1);
+    #(edge_a1 - core_period / 4.0 - $realtime);
+    if (core_clk !== 1'b0)
+      fail($sformatf("bench: core_clk is not 0 a quarter cycle before A1 at %0.3f ns", edge_a1));
+    #(core_period / 2.0);
+    if (core_clk !== 1'b1)
+      fail($sformatf("bench: core_clk is not 1 a quarter cycle after A1 at %0.3f ns", edge_a1));
+  endtask
+
   // Write MARGIN so that ctl_clk edge C first samples reg_req at 1, and let core_rst_n
   // fall the lead before A1, the first core_clk edge after C. After a fall before A1 the
   // write waits for the end of the core reset and the value stays. reg_ack follows an
@@ -2929,7 +2971,6 @@ module stb_tb;
   task automatic register_reset_point(real lead);
     real edge_c;
     real edge_a1;
-    real position;
     real ack_time;
     real core_left;
     int edges;
@@ -2950,27 +2991,9 @@ module stb_tb;
     pulse_all_resets(0);
     go_mode = GO_OFF;
 
-    // Find C and A1 from the ctl_clk edge before C. The ctl_clk reset synchronizer
-    // passes the release at the first two edges, so C is the third.
-    @(posedge ctl_clk);
-    while (reg_lock)
-      @(posedge ctl_clk);
-    reg_lock = 1;
-    @(posedge ctl_clk);
-    edge_c = $realtime + ctl_period;
-    #(ctl_period / 4.0);
-    position = cycle_position(edge_c);
-    if (position > core_period - 0.001)
-      position = 0.0;
-    edge_a1 = edge_c + core_period - position;
-
-    // Raise the write
-    reg_req = 1;
-    reg_we = 1;
-    reg_addr = ADDR_MARGIN;
-    reg_wdata = MARGIN_WRITTEN;
-    reg_active = 1;
-    reg_active_write = 1;
+    // Find C and A1, and raise the write
+    find_register_edges(edge_c, edge_a1);
+    raise_register_write(ADDR_MARGIN, MARGIN_WRITTEN);
     core_left = -1.0;
     rises = 0;
     ack_edge = 0;
@@ -2988,15 +3011,7 @@ module stb_tb;
         repeat (3) @(posedge core_clk);
         core_left = $realtime;
       end
-      begin
-        // Confirm that A1 is a rising core_clk edge
-        #(edge_a1 - core_period / 4.0 - $realtime);
-        if (core_clk !== 1'b0)
-          fail($sformatf("bench: core_clk is not 0 a quarter cycle before A1 at %0.3f ns", edge_a1));
-        #(core_period / 2.0);
-        if (core_clk !== 1'b1)
-          fail($sformatf("bench: core_clk is not 1 a quarter cycle after A1 at %0.3f ns", edge_a1));
-      end
+      confirm_edge_a1(edge_a1);
       begin
         // Take reg_ack a quarter period after each ctl_clk edge, edge 1 being C, and
         // count the edges after the core left its reset
@@ -3060,6 +3075,134 @@ module stb_tb;
     note("core_rst_n falling 2.875 core_clk cycles before to 2.875 after A1, the first core_clk edge after the ctl_clk edge that takes a MARGIN write");
     for (int index = 0; index < REGISTER_POINTS; index++)
       register_reset_point(register_leads[index] * core_period);
+    pulse_all_resets(0);
+    check_result_registers(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset and ctl_clk reset together against a register write
+
+  localparam logic [31:0] MARGIN_BEFORE = 32'h123;
+  localparam int OVERLAP_POINTS = 29;
+  localparam int OVERLAP_FIRST_RISE = 35;
+  localparam int OVERLAP_CTL_CYCLES = 10;
+
+  // Falls of core_rst_n after A1 and of ctl_rst_n after C, in ns at period_ns 1,
+  // taken in turn by the sweep points
+  real overlap_core_falls [3] = '{0.2, 0.5, 0.8};
+  real overlap_ctl_falls [4] = '{18.0, 18.5, 19.0, 19.5};
+  int overlap_misses = 0;
+
+  // With MARGIN at 0x123, write MARGIN so that ctl_clk edge C first samples reg_req at
+  // 1. core_rst_n falls 0.2 to 0.8 ns after A1 and rises at the core_clk negative edge
+  // nearest to the point's time after C, 35 to 63 ns. ctl_rst_n falls 18 to 19.5 ns
+  // after C, in the ctl_clk cycle after C, and is held low for 10 ctl_clk cycles. The
+  // write is performed once, before the core reset acts, and the core reset then
+  // clears MARGIN. The ctl_clk reset abandons the access, so reg_ack stays 0, and a
+  // read in the first ctl_clk cycle after the reset gives 0.
+  task automatic overlap_reset_point(int index);
+    real edge_c;
+    real edge_a1;
+    real core_fall;
+    real ctl_fall;
+    real target;
+    real core_rise;
+    int cycles;
+    int edges;
+    int rises;
+    int first_rise;
+    bit level;
+    logic [31:0] data;
+    core_fall = overlap_core_falls[index % 3] * core_period;
+    ctl_fall = overlap_ctl_falls[index % 4] * core_period;
+    target = real'(OVERLAP_FIRST_RISE + index) * core_period;
+    point_label = $sformatf("core_rst_n up about %0.0f ns after C", target);
+    point_errors = 0;
+
+    // Clear every domain and give MARGIN a value that the core reset must clear
+    pulse_all_resets(0);
+    go_mode = GO_OFF;
+    reg_write(ADDR_MARGIN, MARGIN_BEFORE);
+
+    // Find C and A1, place the release of core_rst_n and raise the write
+    find_register_edges(edge_c, edge_a1);
+    cycles = int'($floor((edge_c + target - edge_a1) / core_period));
+    core_rise = edge_a1 + (real'(cycles) + 0.5) * core_period;
+    point_label = $sformatf("core_rst_n %0.3f ns after A1 to %0.3f ns after C, ctl_rst_n %0.3f ns after C",
+                            core_fall, core_rise - edge_c, ctl_fall);
+    if (cycles < 32)
+      fail($sformatf("bench: core_rst_n low for %0d core_clk edges, shorter than its minimum of 32", cycles));
+    raise_register_write(ADDR_MARGIN, MARGIN_WRITTEN);
+    rises = 0;
+    first_rise = 0;
+    fork
+      begin
+        // Hold core_rst_n low from the fall after A1
+        #(edge_a1 + core_fall - $realtime);
+        hold_core_reset(cycles);
+      end
+      begin
+        // Confirm the release where it was placed
+        @(posedge core_rst_n);
+        if ($realtime < core_rise - 0.001 || $realtime > core_rise + 0.001)
+          fail($sformatf("bench: core_rst_n rose %0.3f ns after C, planned %0.3f ns", $realtime - edge_c, core_rise - edge_c));
+      end
+      begin
+        // Hold ctl_rst_n low, with reg_req lowered, from the fall in the cycle after C
+        #(edge_c + ctl_fall - $realtime);
+        ctl_rst_n = 0;
+        in_ctl_reset = 1;
+        reg_req = 0;
+        ctl_quiet_from = ctl_edges + 4;
+        ctl_quiet_to = ctl_edges + OVERLAP_CTL_CYCLES;
+        #(real'(OVERLAP_CTL_CYCLES) * ctl_period);
+        ctl_rst_n = 1;
+        reg_active = 0;
+        reg_active_write = 0;
+        in_ctl_reset = 0;
+      end
+      confirm_edge_a1(edge_a1);
+      begin
+        // Take reg_ack a quarter period after each ctl_clk edge in the reset, edge 1
+        // being C
+        level = 0;
+        for (edges = 1; edges <= OVERLAP_CTL_CYCLES + 1; edges++) begin
+          @(posedge ctl_clk);
+          #(ctl_period / 4.0);
+          if (reg_ack === 1'b1 && !level) begin
+            rises++;
+            if (first_rise == 0)
+              first_rise = edges;
+          end
+          level = reg_ack === 1'b1;
+        end
+      end
+    join
+    reg_lock = 0;
+
+    // Check reg_ack, then read MARGIN in the first ctl_clk cycle after the reset
+    if (rises > 0)
+      fail($sformatf("MARGIN write: reg_ack rose at ctl_clk edge %0d after reg_req rose (%0d rises), expected 0 through the ctl_clk reset",
+                     first_rise, rises));
+    reg_read(ADDR_MARGIN, data);
+    if (data !== 32'h0)
+      fail($sformatf("MARGIN (01) after both resets expected 00000000 got %08h", data));
+    cfg_now.margin = int'(data[11:0]);
+    if (point_errors == 0) begin
+      note($sformatf("%s: MARGIN %08h, written once, then cleared by the core reset", point_label, data));
+    end else begin
+      overlap_misses++;
+      note($sformatf("%s: MARGIN %08h, %0d errors", point_label, data, point_errors));
+    end
+    point_label = "";
+  endtask
+
+  task automatic run_register_in_overlap();
+    note("MARGIN write with core_rst_n low from 0.2 to 0.8 ns after A1 until 35 to 63 ns after C, ctl_rst_n low from 18 to 19.5 ns after C for 10 cycles");
+    overlap_misses = 0;
+    for (int index = 0; index < OVERLAP_POINTS; index++)
+      overlap_reset_point(index);
+    note($sformatf("%0d of %0d points failed", overlap_misses, OVERLAP_POINTS));
     pulse_all_resets(0);
     check_result_registers(1);
   endtask
@@ -3185,6 +3328,8 @@ module stb_tb;
       run_ready_in_reset();
     if (test_name == "reset_next" || test_name == "resets_all")
       run_register_in_reset();
+    if (test_name == "reset_next" || test_name == "resets_all")
+      run_register_in_overlap();
 
     final_checks();
     finish_run();

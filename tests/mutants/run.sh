@@ -423,6 +423,68 @@ capture_unit() {
   grep -q 'Induction step proven: SUCCESS' "$dir/capture.log"
 }
 
+# Build the register port beside a changed copy, with the top's reset control and the
+# reset and clock rules of port_rules.sv, from a start of zeros: name, sed change
+port_unit() {
+  dir=$out/$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  sed 's/^module stb_register_port (/module stb_register_port_mutant (/' rtl/stb_register_port.sv > "$dir/renamed.sv"
+  sed "$2" "$dir/renamed.sv" > "$dir/port_mutant.sv"
+  if cmp -s "$dir/renamed.sv" "$dir/port_mutant.sv"; then
+    echo "mutants: $1: the change matched nothing"
+    return 1
+  fi
+  diff "$dir/renamed.sv" "$dir/port_mutant.sv" | sed "s/^/mutants: $1:   /"
+  cat > "$dir/port.ys" <<SCRIPT
+read_verilog -sv -formal tests/mutants/port_rules.sv
+read_slang --top port_pair rtl/stb_sync.sv rtl/stb_reset_sync.sv rtl/stb_reset_control.sv rtl/stb_register_port.sv $dir/port_mutant.sv tests/mutants/port_pair.sv
+proc
+chformal -lower
+flatten
+setundef -zero -init
+clk2fflogic
+setundef -undriven -zero
+opt -fast
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+stat
+write_aiger -zinit $dir/pair.aig
+SCRIPT
+  if ! timeout 600 yosys -q -l "$dir/port.log" -s "$dir/port.ys" > /dev/null 2>&1; then
+    echo "mutants: $1: the unit did not build, see $dir/port.log"
+    return 1
+  fi
+  merge="scorr -c; print_stats;"
+  [ "$reduce" = yes ] || merge=""
+  timeout 900 yosys-abc -c "read_aiger $dir/pair.aig; print_stats; $merge fold; print_stats; write_aiger $dir/reduced.aig" > "$dir/reduce.log" 2>&1
+  if ! [ -s "$dir/reduced.aig" ]; then
+    echo "mutants: $1: the reduction did not finish, see $dir/reduce.log"
+    return 1
+  fi
+  grep 'i/o' "$dir/reduce.log" | sed 's/\x1b\[[0-9;]*m//g; s/  */ /g' | sed "s/^/mutants: $1:   /"
+}
+
+# Top 103: the port's read data cleared with the core out of reset. The read data
+# reaches reg_rdata only with a new acknowledge, after the access that writes it.
+port_checks() {
+  port_unit top103 's/^      if (!core_reset_n \&\& ctl_reset_notice)$/      if (core_reset_n \&\& ctl_reset_notice)/' &&
+    search top103 160 60 && reach top103 600
+  verdict MUTANT top103 $?
+  reduce=no
+  refute_unit port_read port_search port_read \
+    's/^      read_data <= access_write ? 32'"'"'d0 : access_read_data;$/      read_data <= 32'"'"'d0;/' || status=1
+  reduce=yes
+}
+
+# Build the port unit and search it, for a change that must fail: name, sed change
+port_search() {
+  port_unit "$1" "$2" && search "$1" 160 300
+}
+
 # Report one verdict: MUTANT or CHECK, name, result
 verdict() {
   if [ "$3" -eq 0 ]; then
@@ -544,6 +606,14 @@ lane90_checks() {
 target=${1:-all}
 case $target in
   all) ;;
+  port)
+    port_checks
+    if [ $status -eq 0 ]; then
+      echo "MUTANTS PASS"
+    else
+      echo "MUTANTS FAIL"
+    fi
+    exit $status ;;
   lane90)
     lane90_checks
     if [ $status -eq 0 ]; then
@@ -640,6 +710,7 @@ trace lane98_trace rtl/stb_lane_pattern_fifo.sv \
 verdict CHECK lane98_trace $?
 
 lane90_checks
+port_checks
 
 if [ $status -eq 0 ]; then
   echo "MUTANTS PASS"

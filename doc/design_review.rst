@@ -79,10 +79,10 @@ First round
        budget), and hold repair on top-to-lane bits counted in the
        hold-buffer cap.
      - Clock targets script (``tests/targets``) on the final layouts of run
-       ``core_reset_mend``: top ``core_clk`` sinks at most 337.5 ps and
-       ``rast_clk`` sinks at most 247.8 ps against the 350 ps cap, lane
-       flops at most 380.3 ps against 595 ps, ``core_clk`` across the
-       hierarchy 307.0 to 380.3 ps (73.3 ps). The first routed layouts had
+       ``register_reset_mend``: top ``core_clk`` sinks at most 314.0 ps and
+       ``rast_clk`` sinks at most 243.9 ps against the 350 ps cap, lane
+       flops at most 379.0 ps against 595 ps, ``core_clk`` across the
+       hierarchy 292.2 to 379.0 ps (86.8 ps). The first routed layouts had
        top sinks at 389 ps, which the top's trunk redesign closed (run
        ``stb_top_clock_trunk``).
    * - DR-08
@@ -178,11 +178,11 @@ Second round
      - One window of 320 to 420 ps for every ``core_clk`` sink at both
        levels, with the lane's internal budget derived from it.
      - Clock targets script on the final layouts of run
-       ``core_reset_mend``: ``core_clk`` sinks at 307.0 to 380.3 ps,
-       73.3 ps across the hierarchy. The top sinks lie inside the
-       specification's plan (307.0 to 337.5 ps against 290 to 340 ps). The
+       ``register_reset_mend``: ``core_clk`` sinks at 292.2 to 379.0 ps,
+       86.8 ps across the hierarchy. The top sinks lie inside the
+       specification's plan (292.2 to 314.0 ps against 290 to 340 ps). The
        lane flops, each lane's latest less its 57.5 ps skew, start up to
-       9.2 ps earlier than planned (from 320.8 ps against 330 ps), which the
+       8.5 ps earlier than planned (from 321.5 ps against 330 ps), which the
        README lists as a weakness. On the layouts of run ``sweep_bench`` the
        window was 285.6 to 380.0 ps (94.4 ps), and on those of run
        ``top_clock_window`` 293.2 to 380.0 ps (86.8 ps).
@@ -315,8 +315,11 @@ are listed as weaknesses in the README.
        293.2 to 328.2 ps and ``rast_clk`` at 230.8 to 247.9 ps, inside the
        plan, with 86.8 ps across the hierarchy. The top rebuilt from
        ``a02842d`` keeps them inside it (307.0 to 337.5 ps and 231.2 to
-       247.8 ps, 73.3 ps across the hierarchy, run ``core_reset_mend``). The
-       lane flops still arrive up to 9.2 ps before the plan (from 320.8 ps),
+       247.8 ps, 73.3 ps across the hierarchy, run ``core_reset_mend``), and
+       so does the top rebuilt from ``eefe742`` (292.2 to 314.0 ps and 215.3
+       to 243.9 ps, 86.8 ps across the hierarchy, run
+       ``register_reset_mend``). The lane flops still arrive up to 8.5 ps
+       before the plan (from 321.5 ps),
        with a lane skew of 57.5 ps read from the top; a trial that sized
        early lane leaves down did not move the skew (run
        ``top_clock_window``). Both are
@@ -887,12 +890,13 @@ project's checks.
        specification, section Resets, rules this out only if it is read as
        applying to any two resets that are low at the same time.
      - minor
-     - Open, and listed in the README. Saying in the specification that any
-       two resets that are low at the same time must stay low together for
-       at least 8 ``ctl_clk`` cycles, or clearing the acknowledge on the
-       notice only once ``request_synced`` is 0, would remove the case.
-     - Not covered. No run overlaps a core and a ``ctl_clk`` reset by less
-       than 160 ns.
+     - Fixed in ``eefe742``. The core half lowers its acknowledge only when
+       ``request_synced`` is 0, in reset or not, so the notice no longer
+       acts while the crossed request still stands. Overlapping resets stay
+       legal.
+     - The overlap sweep of ``reset_next`` in ``resets_all`` (29 releases
+       35 to 63 ns after C, 19 of them fail on the RTL before the change),
+       and run ``register_reset_mend``.
    * - DR-56
      - Intake on silicon. The change relies on the reset reaching its first
        stage no later than a pointer step that left after the fall, but the
@@ -916,7 +920,9 @@ project's checks.
        of clock spread and 9.8 ps of setup).
      - ``make check-reset-window``, part of ``make signoff``, on the top
        routed from this RTL (FF -103.0 ps, SS -175.3 ps, a reset input made
-       400 ps late is caught at 297.0 ps, run ``core_reset_mend``).
+       400 ps late is caught at 297.0 ps, run ``core_reset_mend``) and on the
+       top routed from ``eefe742`` (FF -97.3 ps, SS -171.9 ps, the late copy
+       caught at 302.7 ps, run ``register_reset_mend``).
    * - DR-57
      - Scan, four-state values, glitches and crossings. ``core_synced_n`` is
        the synchronizer's last stage, which the crossings check lets feed
@@ -950,3 +956,118 @@ project's checks.
      - Fixed. The top was rebuilt from ``a02842d`` and signed off again,
        and the section and the README name the commit.
      - Run ``core_reset_mend``.
+
+Register port acknowledge after a ``ctl_clk`` reset
+---------------------------------------------------
+
+Commit ``eefe742`` lets the register port's core half lower its acknowledge
+only once the crossed request has fallen. Before it, the crossed notice of a
+``ctl_clk`` reset lowered the acknowledge with the core in reset while
+``request_synced`` could still read 1, and a core reset that ended in that
+gap performed the write a second time (DR-55). The change was reviewed
+against the requirements, the specification (section Resets) and the
+interface (sections Register port and Resets that meet a transfer), together
+with the other notices that cross between domains: the intake FIFO's, the
+pattern FIFO's and those of the reset control. Each case was run as a
+directed simulation of the top at zero delay, or of the FIFO with the reset
+control where that is enough, on the RTL of ``eefe742`` and with the register
+port of ``a02842d`` for comparison. These simulations are not among the
+project's checks. In the rows, C is the ``ctl_clk`` edge that first samples
+``reg_req`` at 1 and e1 the first ``core_clk`` edge after C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-59
+     - The case of DR-55 and its neighbours. A sweep of 17,340 register
+       accesses met by a core reset, a ``ctl_clk`` reset or both (two
+       ``ctl_clk`` and three ``core_clk`` phases, reads and writes, core
+       resets falling from C - 30 to C + 100 ns for 32.3 to 400 ns,
+       ``ctl_clk`` resets falling from C + 0.5 to C + 100 ns for 160.5 and
+       200 ns) performed 528 writes twice before the change and none after
+       it. 300 starts from random register states, with random phases and
+       reset offsets, read ``MARGIN`` at 0 after power-up and left the port
+       able to serve a read. The only failures of both runs are DR-60.
+     - none
+     - Holds at zero delay.
+     - The overlap sweep of ``reset_next`` in ``resets_all``.
+   * - DR-60
+     - A write lost under a ``ctl_clk`` reset while the core is in reset.
+       ``reg_req`` rises for a ``MARGIN`` write, ``core_rst_n`` falls 1 ns
+       before C for 120 ns, and ``ctl_rst_n`` falls at C + 19 ns for
+       200 ns. ``core_synced_n`` holds the access back, the ``ctl_clk`` reset
+       lowers ``request_level`` at C + 60 ns, and when the core leaves its
+       reset no request is left. ``MARGIN`` reads 0, where the interface
+       said that the core side finishes the access and a write lands. 900
+       cases of the sweep of DR-59 fail so, before and after the change
+       alike.
+     - minor
+     - The interface's row for ``ctl_rst_n`` now says that an access that a
+       core reset holds back until the ``ctl_clk`` reset reaches the port is
+       abandoned. The design cannot keep such a request. No register has an
+       asynchronous reset, power-up holds every reset low together, and a
+       port that kept a request through its own reset with the core in
+       reset would also keep the unknown request of power-up and perform it
+       after the release.
+     - Not in the bench. The directed simulation above shows the
+       abandoned access.
+   * - DR-61
+     - ``reg_ack`` after ``ctl_rst_n`` falls. A write sampled at C with no
+       core reset, and ``ctl_rst_n`` falling at C + 21 ns. ``reg_ack`` rises
+       at the ``ctl_clk`` edge of C + 60 ns with the reset already low at the
+       pin, because the reset passes the two-flop synchronizer first. The
+       interface said that ``reg_ack`` stays 0 in the reset.
+     - minor
+     - The interface's row for ``ctl_rst_n`` gives the edge: ``reg_ack`` is
+       0 from the third ``ctl_clk`` edge after the fall.
+     - The bench's register monitor, which allows ``reg_ack`` up to the
+       fourth edge after the fall in the ``ctl_clk`` reset cases of
+       ``resets`` and of the overlap sweep. No run checks the third edge.
+   * - DR-62
+     - Latency of the first access after a ``ctl_clk`` reset. With
+       ``ctl_rst_n`` rising between two edges and ``reg_req`` already 1 at
+       the first edge after the rise, the request is taken at the third edge
+       and ``reg_ack`` rises 6 cycles after ``reg_req``. The new sentence of
+       the interface gave 5 for any request after the rise.
+     - minor
+     - The section Register port gives 5 cycles for a request raised in the
+       first cycle after the rise and 6 for one already raised at the first
+       edge after it. The rule of the third edge covers both.
+     - Not in the bench.
+   * - DR-63
+     - Intake FIFO clear on silicon. The read side clears its pointer only
+       while it sees the synchronized write pointer at 0. When
+       ``rast_rst_n`` ends at the clear edge and the core's notice has
+       already gone, the next transfer is accepted one ``rast_clk`` cycle
+       later, so the write pointer reads 0 for 1.6 ns. Its step from the old
+       Gray value to 0 changes several bits at once, and a late resolution
+       of the first stage could show a mixed value and then 1, never 0. The
+       read pointer would then keep its old value after the notice ends.
+       This is reasoning only, since a simulation without delays cannot show
+       it. The pattern FIFO writes no word within a few cycles of a clear.
+     - minor
+     - Open, and listed in the README. Holding ``dose_ready`` at 0 while the
+       clear notice stands would keep the cleared pointer for several
+       cycles.
+     - Not covered.
+   * - DR-64
+     - The other notices. 3,000 seeds of 40 rounds of random overlapping
+       core and ``rast_clk`` resets at or above their minimum lengths on the
+       intake FIFO with the reset control (about 260 clears a seed) gave no
+       repeated, mixed, lost or unaccepted entry, and pointers that agree at
+       rest. With ``following_n`` removed from ``entry_valid`` that bench
+       fails 63 of 100 seeds. 3,000 seeds on the pattern FIFO with the
+       lane's reset paths passed too, but there the same mutant was not
+       caught, so those seeds exercise the clear window weakly. Each read
+       side clears its pointer only on the synchronized write pointer, so
+       no notice acts before the crossed pointer shows the clear.
+     - none
+     - Holds at zero delay, apart from DR-63.
+     - Bench runs ``resets``, ``resets_all`` and ``reset_order``, and the
+       reset sweep ``tests/resets``.

@@ -30,8 +30,8 @@ views and pins come from ``make handoff`` on the same layouts (handoff of the
 leaf stitch build).
 
 The clock figures (sections Latency at the pins and Skew window) come from
-the later layouts of run ``core_reset_mend`` (top ``final.def``
-``8ee3d2d5e122...``, lane ``01e7689ff66e...``) and from ``make handoff`` on
+the later layouts of run ``register_reset_mend`` (top ``final.def``
+``a772f8044c03...``, lane ``01e7689ff66e...``) and from ``make handoff`` on
 them, except the skews of the port registers, which are from the layouts of
 run ``top_clock_window``. The view check found the same 904 port bits and the
 same outline of 448.0 x 91.26 um. The other figures of this guide were not
@@ -133,21 +133,21 @@ The block's clock trees are built and closed. You balance your own clock
 tree against the insertion delay inside the block, which the Liberty views
 give as clock tree paths. The figures below are at the lowest input slew,
 rising edge, without derate, from the views of the handoff of run
-``core_reset_mend``, in ps. ``core_clk`` also clocks the banks, whose timing view is
+``register_reset_mend``, in ps. ``core_clk`` also clocks the banks, whose timing view is
 typical only, so its figures are estimates.
 
 ==========================  ==============  ==============  ==============
 Clock pin                   SS              TT              FF
 ==========================  ==============  ==============  ==============
-``core_clk`` (estimate)     269.5 to 348.3  198.7 to 278.1  155.1 to 241.6
-``rast_clk``                194.2 to 221.8  148.6 to 168.2  117.2 to 140.8
-``ctl_clk``                 80.7 to 86.8    63.3 to 68.3    53.8 to 58.5
+``core_clk`` (estimate)     252.1 to 346.9  182.5 to 277.0  139.2 to 240.8
+``rast_clk``                179.7 to 217.6  135.9 to 163.7  111.9 to 136.6
+``ctl_clk``                 71.3 to 77.3    56.1 to 60.6    48.1 to 51.8
 ``tx_clk[L]``               65.7 to 128.1   51.1 to 105.5   42.5 to 94.2
 ==========================  ==============  ==============  ==============
 
 At SS the whole sign-off run of the top gives mean clock arrivals at the
-port registers of 307.8 ps for ``core_clk``, 225.4 ps for ``rast_clk`` and
-99.6 ps for ``ctl_clk`` (run ``core_reset_mend``). The endpoint groups, from
+port registers of 287.6 ps for ``core_clk``, 214.1 ps for ``rast_clk`` and
+89.5 ps for ``ctl_clk`` (run ``register_reset_mend``). The endpoint groups, from
 the banks to the reset synchronizers, are listed with their arrivals at SS
 with the late derate in Clock offsets. No offset is scheduled in either
 level.
@@ -158,30 +158,30 @@ Skew window
 Every ``core_clk`` sink of the block, the lanes' registers included, must
 arrive inside one 100 ps window at SS with the late derate, planned at 290
 to 390 ps, with no scheduled offset (specification, section Clock trees and
-latency budget). The clock targets script measured 307.0 to 380.3 ps on the
-final layouts with the lanes linked in, a spread of 73.3 ps inside the
-100 ps target (run ``core_reset_mend``). The top's sinks reach 337.5 ps
-against their 350 ps cap, ``rast_clk`` 247.8 ps and ``ctl_clk`` 108.2 ps.
-The lanes' registers reach 380.3 ps against their 595 ps cap. No lane pin
+latency budget). The clock targets script measured 292.2 to 379.0 ps on the
+final layouts with the lanes linked in, a spread of 86.8 ps inside the
+100 ps target (run ``register_reset_mend``). The top's sinks reach 314.0 ps
+against their 350 ps cap, ``rast_clk`` 243.9 ps and ``ctl_clk`` 96.9 ps.
+The lanes' registers reach 379.0 ps against their 595 ps cap. No lane pin
 driver is padded, so the window rests on the trunk's own delay to the lane
-pins and keeps 26.7 ps to its limit.
+pins and keeps 13.2 ps to its limit.
 
 ==================================  =========  =======  =======================
 Skew at SS                          Measured   Limit    Run
 ==================================  =========  =======  =======================
-``core_clk``, top sinks             30.5 ps    80 ps    ``core_reset_mend``
-``core_clk``, lane registers        57.5 ps    80 ps    ``core_reset_mend``
-``rast_clk``                        16.7 ps    80 ps    ``core_reset_mend``
-``ctl_clk``                         3.6 ps     80 ps    ``core_reset_mend``
-``tx_clk[L]``                       60.9 ps    80 ps    ``core_reset_mend``
+``core_clk``, top sinks             21.8 ps    80 ps    ``register_reset_mend``
+``core_clk``, lane registers        57.5 ps    80 ps    ``register_reset_mend``
+``rast_clk``                        28.6 ps    80 ps    ``register_reset_mend``
+``ctl_clk``                         2.8 ps     80 ps    ``register_reset_mend``
+``tx_clk[L]``                       60.9 ps    80 ps    ``register_reset_mend``
 Top port registers, ``core_clk``    19.9 ps    50 ps    ``top_clock_window``
 Top port registers, ``rast_clk``    8.7 ps     80 ps    ``top_clock_window``
 Lane port registers, ``tx_clk``     42.0 ps    50 ps    ``top_clock_window``
 ==================================  =========  =======  =======================
 
 The port budgets count from the block's mean register arrival, about
-300 ps after its ``core_clk`` pin at SS (307.8 ps at the port registers,
-run ``core_reset_mend``). Clock your own flash handshake registers about
+290 ps after its ``core_clk`` pin at SS (287.6 ps at the port registers,
+run ``register_reset_mend``). Clock your own flash handshake registers about
 that late, or take the difference from your side of the budget. Each
 ``tx_clk[L]`` comes from its serializer with no relation to ``core_clk``.
 

@@ -128,7 +128,8 @@ at which ``reg_ack`` falls, or before the third edge after ``ctl_rst_n`` rises
 (the first edge after the rise counts as the first). With the core out of
 reset, ``reg_ack`` rises at the third ``ctl_clk`` edge after the one that takes
 the request. That is 4 cycles after ``reg_req``, or 5 when ``reg_req`` rises in
-the cycle after ``reg_ack`` falls or after ``ctl_rst_n`` rises.
+the cycle after ``reg_ack`` falls or in the first cycle after ``ctl_rst_n``
+rises, and 6 when ``reg_req`` is already 1 at the first edge after the rise.
 
 Registers
 ---------
@@ -208,17 +209,22 @@ A reset can meet a transfer between two clocks in any cycle. The outcome does
 not depend on the cycle except where the table names the cycle that decides.
 Each row is swept over every cycle of one transfer by the reset sweep test.
 Edges are counted at the pins, as a simulation without delays sees them. On
-the laid-out block the core's reset synchronizer samples 0.15 to 0.25 ns after
-each ``core_clk`` edge at the pin (FF and SS, run ``core_reset_mend``), so a fall in that time after an edge is
-taken by it, one edge earlier than counted, and an access near the boundary
+the laid-out block the core's reset synchronizer samples 0.15 to 0.26 ns after
+each ``core_clk`` edge at the pin (FF and SS, run ``register_reset_mend``), so
+a fall in that time after an edge is taken by it, one edge earlier than counted, and an access near the boundary
 of the register row can land on either side of it, performed once.
 
 =======================================================  ========================================================
 Case                                                     Outcome
 =======================================================  ========================================================
-``ctl_rst_n`` in any ``ctl_clk`` cycle of an access,     The core side finishes the access, so a write lands.
-from the first edge that sees ``reg_req``                ``reg_ack`` stays 0 in the reset, and an access in the
-                                                         first cycle after it is served normally.
+``ctl_rst_n`` in any ``ctl_clk`` cycle of an access,     The reset reaches the port at the third ``ctl_clk``
+from the first edge that sees ``reg_req``                edge after ``ctl_rst_n`` falls, the first edge after
+                                                         the fall counting as the first. ``reg_ack`` is 0 from
+                                                         that edge on. The core side finishes the access, so
+                                                         a write lands, unless a core reset has held it back
+                                                         until that edge. Such an access is abandoned. The
+                                                         next access is served as section Register port
+                                                         gives.
 ``core_rst_n`` in any ``core_clk`` cycle of an access    The access is performed once. When ``core_rst_n``
                                                          falls after the first ``core_clk`` edge that follows
                                                          the ``ctl_clk`` edge sampling ``reg_req`` at 1, it is
@@ -231,14 +237,14 @@ transfer 127 of a flash                                  before ``dose_ready`` f
 ``core_rst_n`` in any ``core_clk`` cycle around          The flash is lost, even when its last transfer was
 transfer 127 of a flash                                  taken. The next flash plays whole when its first
                                                          transfer is accepted after ``core_rst_n`` falls. On
-                                                         silicon this needs a lead of up to 0.67 ns. The
+                                                         silicon this needs a lead of up to 0.68 ns. The
                                                          reset may take 0.8 ns from its pin to its first
                                                          synchronizer stage, the next flash's first write
-                                                         pointer step reaches its own stage from 152 ps after
+                                                         pointer step reaches its own stage from 147 ps after
                                                          the ``rast_clk`` edge at the pin, and ``core_clk``
-                                                         reaches the two stages up to 25 ps apart (FF, run
-                                                         ``core_reset_mend``). As laid out the reset takes at
-                                                         most 31 ps, and any lead above 0 keeps the flash.
+                                                         reaches the two stages up to 24 ps apart (FF, run
+                                                         ``register_reset_mend``). As laid out the reset takes
+                                                         at most 35 ps, and any lead above 0 keeps the flash.
 ``core_rst_n`` in any ``core_clk`` cycle of a pattern    Every group written to the pattern FIFO before the
 word's crossing                                          reset is sent, and no group written from the sixth
                                                          ``core_clk`` edge after ``core_rst_n`` falls on, the

@@ -20,6 +20,15 @@ for file in stb_top.v stb_lane.v level.spef lane.spef; do
   cp "$clock_build/$file" "$build/$file"
 done
 
+# Refuse files that the clock script wrote from other layouts
+for level in stb_top stb_lane; do
+  if ! cmp -s "$clock_build/$level.def" "$root/build/$level/final.def"; then
+    echo "flat: $clock_build/$level.def is not build/$level/final.def, run tests/targets/clock_run.sh top first"
+    echo "FLAT FAIL"
+    exit 1
+  fi
+done
+
 # List the cells of a corner
 corner_liberty() {
   local corner=$1

@@ -357,8 +357,7 @@ held low together for at least 8 ``ctl_clk`` cycles (160 ns), with every clock
 running. That covers the longest single minimum and the notices between the
 domains, so every FIFO pointer is cleared. No register has an asynchronous
 reset, so outputs are unknown at power-up until the reset synchronizer of
-their domain has acted. The first access after a reset ends is served in the
-normal way.
+their domain has acted.
 
 Size
 ----

@@ -86,6 +86,9 @@ Top, ECO stage faults      ECO        -248.2    -         -         -          -
 Lane, core reset, clean    sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``core_reset_mend``
 Top, core reset, clean     sign-off   +33.1     0         +5.3      0          322    2,820       ``core_reset_mend``
 Top, 33 drc draws          sign-off   -         -         -         -          352    -           ``core_reset_mend``
+Lane, port mend, clean     sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``register_reset_mend``
+Top, port mend, clean      sign-off   +34.1     0         +3.4      0          332    2,833       ``register_reset_mend``
+Top, 37 drc draws          sign-off   -         -         -         -          368    -           ``register_reset_mend``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
@@ -94,8 +97,8 @@ trial global route in place of an overflow figure. Hold after the clock tree
 is the worst over the corners loaded; the sign-off rows give the fast corner.
 The top's DRC markers (350 on an earlier layout, 190 to 398 a draw on the
 release layout, 164 to 374 on the leaf stitch layout, 172 to 364 on the layout
-of ``fifo_clear``, 180 to 352 on that of ``core_reset_mend``, the most in the
-row) are M4 spacing at the banks' own pin
+of ``fifo_clear``, 180 to 352 on that of ``core_reset_mend``, 180 to 368 on
+that of ``register_reset_mend``, the most in the row) are M4 spacing at the banks' own pin
 edges. The trial rows are builds that the flow does not use. The ECO fault rows give
 the worst setup of the late output case, whose stage stopped as it must.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.

@@ -110,13 +110,16 @@ out of reset. A flash is accepted in each ``core_clk`` cycle in which
 0 has no effect. When nothing plays, a flash starts at the ``core_clk`` edge
 that accepts it. Otherwise it is pending and starts at the edge after the last
 read of the flash that plays, so that flashes play back to back, 256 cycles
-apart. A flash that starts at edge *r* reads word *w* of all four lanes at edge
+apart. A pending flash holds ``flash_rdy`` at 0 at every edge up to and
+including that of the last read, so ``flash_rdy`` can be 1 at the edge at which
+the pending flash starts, and a flash accepted there is pending behind it. A
+flash that starts at edge *r* reads word *w* of all four lanes at edge
 *r* + 1 + 2\ *w*, from bank *w* mod 2. It takes the order table, the margin
 and the lane ceilings at its start and holds them for the whole flash. A write
 that meets the start is described in *Hexastyle-STB interface*, section
-Requests that meet. Reads have
-priority over writes. A write that meets a read on its bank waits in a
-one-word holding register of that bank and is written in the next free cycle.
+Requests that meet. Reads have priority over writes. A write that meets a read
+on its bank waits in a one-word holding register of that bank and is written
+in the next free cycle.
 
 ``flash_last`` is a one-cycle pulse 8 cycles after the read of word 127, which
 is one cycle after the last group of the flash has been written into every

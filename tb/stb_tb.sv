@@ -425,7 +425,6 @@ module stb_tb;
     if (last_start + PLAY_CYCLES > start)
       start = last_start + PLAY_CYCLES;
     flash.start_cycle = start;
-    flash.start_loose = core_cycle + 1 > last_start + PLAY_CYCLES - 4 && core_cycle + 1 < last_start + PLAY_CYCLES + 4;
     last_start = start;
     played.push_back(flash.id);
     for (int lane = 0; lane < LANES; lane++)
@@ -447,10 +446,8 @@ module stb_tb;
 
     // Check the timing against the predicted start
     expected = flash.start_cycle + LAST_SAMPLE_AFTER_START;
-    if (!flash.start_loose && core_cycle != expected)
+    if (core_cycle != expected)
       fail($sformatf("flash %0d: flash_last sampled at cycle %0d, expected %0d (accepted at %0d)", flash.id, core_cycle, expected, flash.accept_cycle));
-    if (flash.start_loose && (core_cycle < expected - 2 || core_cycle > expected + 2))
-      fail($sformatf("flash %0d: flash_last sampled at cycle %0d, expected %0d +-2", flash.id, core_cycle, expected));
     if (last_flash_last > 0 && core_cycle - last_flash_last < PLAY_CYCLES)
       fail($sformatf("flash %0d: flash_last %0d cycles after the previous one", flash.id, core_cycle - last_flash_last));
     last_flash_last = core_cycle;
@@ -516,11 +513,13 @@ module stb_tb;
       fail($sformatf("unknown handshake output: rdy %b last %b alarm %b", flash_rdy, flash_last, flash_alarm));
 
     if (x_check_on) begin
-      // Accept a flash
+      // Accept a flash. A pending flash holds flash_rdy at 0 up to the edge
+      // of the last read before it, two edges before its own first read
+      // (start_cycle); flash_rdy may be 1 at the edge in between.
       if (flash_rdy && played.size() > 0 && !in_core_reset) begin
         stb_flash newest;
         newest = flashes[played[$]];
-        if (newest.start_cycle > core_cycle + 2 && !newest.start_loose)
+        if (newest.start_cycle > core_cycle + 1)
           fail($sformatf("flash_rdy is 1 while flash %0d waits to start", newest.id));
       end
       if (flash_go_pin && flash_rdy)

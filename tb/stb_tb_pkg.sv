@@ -81,7 +81,6 @@ package stb_tb_pkg;
     int received [LANES];
     longint accept_cycle;
     longint start_cycle;
-    bit start_loose;
     int last_tx_edge [LANES];
     int flash_last_tx_edge [LANES];
     bit last_word_seen [LANES];

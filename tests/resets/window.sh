@@ -1,5 +1,6 @@
 #!/bin/bash
-# Core reset against the next flash's write pointer on the routed top
+# Core reset against the next flash's write pointer, and the intake's write
+# pointer clear against the first transfer after it, on the routed top
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -39,6 +40,11 @@ layout_lead() {
   awk '/^WINDOW / {print $3}' "$1"
 }
 
+# Return the smallest intake clear margin at one corner, or nothing
+clear_margin() {
+  awk '/^CLEAR / && NF == 5 {m = $3; if ($4 < m) m = $4; if ($5 < m) m = $5; print m}' "$1"
+}
+
 # Measure both corners, and fail where a positive lead can lose the next flash
 failed=0
 for corner in SS FF; do
@@ -47,6 +53,12 @@ for corner in SS FF; do
   lead=$(layout_lead "$build/$corner.log")
   if awk -v lead="$lead" 'BEGIN { exit !(lead > 0) }'; then
     echo "window: at $corner a core reset up to $lead ps ahead of the next flash's first transfer can lose it"
+    failed=1
+  fi
+  margin=$(clear_margin "$build/$corner.log")
+  [ -n "$margin" ] || fail "no intake clear margins at $corner"
+  if ! awk -v margin="$margin" 'BEGIN { exit !(margin > 0) }'; then
+    echo "window: at $corner the read side of the intake can miss a write pointer clear (margin $margin ps)"
     failed=1
   fi
 done
@@ -61,6 +73,20 @@ measure FF "$build/late.sdc" "$build/late.log"
 late=$(layout_lead "$build/late.log")
 if ! awk -v lead="$late" 'BEGIN { exit !(lead > 0) }'; then
   echo "window: the late reset was not caught"
+  failed=1
+fi
+
+# Run rast_clk at 1.0 GHz in another copy, which leaves the pointer's 0 too
+# short for the core side and must fail the intake clear
+echo "window: checking that a rast_clk of 1.0 GHz is caught"
+{
+  echo "source $root/constraints/stb_top.func.sdc"
+  echo "create_clock -name rast_clk -period 1000 [get_ports rast_clk]"
+} >"$build/fast.sdc"
+measure FF "$build/fast.sdc" "$build/fast.log"
+fast=$(clear_margin "$build/fast.log")
+if [ -z "$fast" ] || ! awk -v margin="$fast" 'BEGIN { exit !(margin <= 0) }'; then
+  echo "window: the short write pointer clear was not caught"
   failed=1
 fi
 

@@ -1,4 +1,5 @@
-# Core reset against the intake write pointer
+# Core reset against the intake write pointer, and the intake clear against
+# the first transfer after it
 
 # Return a setting from the environment, or stop
 proc setting {name} {
@@ -87,3 +88,82 @@ set layout_window [expr {$reset_late + $reset_setup - $pointer_early + $skew}]
 set bound_window [expr {$bound - $pointer_early + $skew}]
 puts [format "window: lead needed on this layout %.1f ps, under the bound %.1f ps" $layout_window $bound_window]
 puts "WINDOW $corner [format %.1f $layout_window] [format %.1f $bound_window]"
+
+# Intake clear against the first transfer after it (design review DR-63). The
+# write pointer's step from its old value to 0 may change several bits; the
+# first transfer after a clear steps it to 1 one rast_clk period later at the
+# earliest. Some core_clk edge must take 0 on all three first stages, clear of
+# both steps, and the clear notice must stand at the read side from before the
+# first clear until the second stage has passed that 0 on. The notice falls
+# two rast_clk edges before the first clear and rises two after the last.
+
+# Return the largest value that a report_edges check arc prints
+proc arc_value {from to role} {
+  sta::redirect_string_begin
+  report_edges -from $from -to $to
+  set text [sta::redirect_string_end]
+  set values {}
+  set take 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S.*->.*\s(\S+)$} $line -> kind]} {
+      set take [expr {$kind eq $role}]
+    } elseif {$take && [regexp {^\s+[\^v] -> [\^v] (\S+)$} $line -> figures]} {
+      foreach value [split $figures ":"] {
+        if {![string is double -strict $value]} {
+          puts "window: cannot read the $role arc line '$line'"
+          puts "WINDOW FAIL"
+          exit 1
+        }
+        lappend values $value
+      }
+    }
+  }
+  if {![llength $values]} {
+    puts "window: no $role arc from [get_full_name $from] to [get_full_name $to]"
+    puts "WINDOW FAIL"
+    exit 1
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+set clear_data [get_pins u_intake_fifo.u_clear_sync.stage1*/D]
+if {[llength $pointer_data] != 3 || [llength $clear_data] != 1} {
+  puts "window: expected 3 pointer and 1 clear notice first stages, found [llength $pointer_data] and [llength $clear_data]"
+  puts "WINDOW FAIL"
+  exit 1
+}
+report_checks -path_delay max -to $clear_data -format full_clock_expanded
+
+set setup 0.0
+set hold 0.0
+foreach pin [concat $pointer_data $clear_data] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set setup [expr {max($setup, [arc_value [get_pins $cell/CLK] $pin setup])}]
+  set hold [expr {max($hold, [arc_value [get_pins $cell/CLK] $pin hold])}]
+}
+set rast_period [get_property [get_clocks rast_clk] period]
+set core_period [get_property [get_clocks core_clk] period]
+set step_late [expr {max([extreme $pointer_data arrival_max_rise max], [extreme $pointer_data arrival_max_fall max])}]
+set step_early [expr {min([extreme $pointer_data arrival_min_rise min], [extreme $pointer_data arrival_min_fall min])}]
+set notice_late [expr {max([extreme $clear_data arrival_max_rise max], [extreme $clear_data arrival_max_fall max])}]
+set notice_early [expr {min([extreme $clear_data arrival_min_rise min], [extreme $clear_data arrival_min_fall min])}]
+set stage_clock [concat $pointer_clock [get_pins u_intake_fifo.u_clear_sync.stage1*/CLK]]
+set stage_skew [expr {[extreme $stage_clock arrival_max_rise max] - [extreme $stage_clock arrival_min_rise min]}]
+puts [format "window: rast_clk pin to pointer first stages %.1f to %.1f ps, to the notice stage %.1f to %.1f ps" \
+  $step_early $step_late $notice_early $notice_late]
+puts [format "window: first stages setup %.1f ps, hold %.1f ps, core_clk skew among them %.1f ps" \
+  $setup $hold $stage_skew]
+
+# Each period loses 3% to jitter, as the constraints' setup uncertainty.
+set rast_short [expr {0.97 * $rast_period}]
+set core_long [expr {1.03 * $core_period}]
+# A 0 at all three first stages for longer than a core_clk period
+set zero_margin [expr {$rast_short + $step_early - $step_late - $setup - $hold - $stage_skew - $core_long}]
+# The notice's fall taken no later than the earliest edge that can take a bit
+# of the pointer's step to 0
+set notice_before [expr {2 * $rast_short + $step_early - $hold - $notice_late - $setup - $stage_skew}]
+# The 0 passed to the second stage before the notice's rise reaches its own
+set notice_after [expr {2 * $rast_short + $notice_early - $step_late - $setup - $hold - $stage_skew - $core_long}]
+puts [format "window: intake clear margins: zero %.1f ps, notice before %.1f ps, notice after %.1f ps" \
+  $zero_margin $notice_before $notice_after]
+puts "CLEAR $corner [format %.1f $zero_margin] [format %.1f $notice_before] [format %.1f $notice_after]"

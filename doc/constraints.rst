@@ -246,7 +246,7 @@ they cover every bit of a register and the suffix that synthesis adds.
      - Levels through two-flop synchronizers. The clear notice stands two ``rast_clk`` cycles before and after the write pointer clears
    * - Intake write pointer ``u_intake_fifo.u_write_sync`` (rast to core) and read pointer ``u_read_sync`` (core to rast)
      - 150
-     - The intake keeps up with the dose stream only with crossings this short (specification, section Throughput and latency)
+     - The intake keeps up with the dose stream only with crossings this short (specification, section Throughput and latency), and the write pointer's 0 after a clear stands at the first stages for longer than a ``core_clk`` period (Design review, DR-63)
    * - Intake entries and first-of-flash bits, read on core_clk
      - 800
      - Written a whole pointer crossing before the core can select them

@@ -1051,11 +1051,23 @@ project's checks. In the rows, C is the ``ctl_clk`` edge that first samples
        read pointer would then keep its old value after the notice ends.
        This is reasoning only, since a simulation without delays cannot show
        it. The pattern FIFO writes no word within a few cycles of a clear.
-     - minor
-     - Open, and listed in the README. Holding ``dose_ready`` at 0 while the
-       clear notice stands would keep the cleared pointer for several
-       cycles.
-     - Not covered.
+     - none
+     - Holds, with no change to the design. The step to 0 reaches all three
+       first stages within the crossing's 150 ps bound, and the 0 stands
+       for at least one ``rast_clk`` period, so it stands at the first
+       stages for longer than a ``core_clk`` period. A stage that took a
+       mixed value or turned metastable at one edge takes a clean 0 at the
+       next, which falls inside the 0, and the second stage passes it on
+       one cycle later. The clear notice falls two ``rast_clk`` edges
+       before the first clear and rises two after the last, so it stands
+       at the read side across that cycle. A stage still unresolved after a
+       whole cycle is the synchronizer failure that every crossing carries.
+     - Run ``intake_clear_window``: ``make check-reset-window`` on the
+       routed top of run ``register_reset_mend``. With 3% of each period
+       lost to jitter, the 0 stands 381.7 ps (SS) and 447.5 ps
+       (FF) longer than it must, and the notice margins are 1,978 ps or
+       more. A copy of the constraints with ``rast_clk`` at 1.0 GHz fails
+       the check by 134.5 ps.
    * - DR-64
      - The other notices. 3,000 seeds of 40 rounds of random overlapping
        core and ``rast_clk`` resets at or above their minimum lengths on the
@@ -1068,6 +1080,7 @@ project's checks. In the rows, C is the ``ctl_clk`` edge that first samples
        side clears its pointer only on the synchronized write pointer, so
        no notice acts before the crossed pointer shows the clear.
      - none
-     - Holds at zero delay, apart from DR-63.
+     - Holds at zero delay, and on the routed top for the step that DR-63
+       times.
      - Bench runs ``resets``, ``resets_all`` and ``reset_order``, and the
        reset sweep ``tests/resets``.

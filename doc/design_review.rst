@@ -1024,11 +1024,13 @@ project's checks. In the rows, C is the ``ctl_clk`` edge that first samples
        pin, because the reset passes the two-flop synchronizer first. The
        interface said that ``reg_ack`` stays 0 in the reset.
      - minor
-     - The interface's row for ``ctl_rst_n`` gives the edge: ``reg_ack`` is
-       0 from the third ``ctl_clk`` edge after the fall.
-     - The bench's register monitor, which allows ``reg_ack`` up to the
-       fourth edge after the fall in the ``ctl_clk`` reset cases of
-       ``resets`` and of the overlap sweep. No run checks the third edge.
+     - The interface's row for ``ctl_rst_n`` gives the edges: the reset
+       lowers ``reg_ack`` at the third ``ctl_clk`` edge after the fall, so
+       it can still rise at the first or second, and the fourth and every
+       later edge of the reset sample it at 0.
+     - The bench's register monitor, which requires ``reg_ack`` at 0 from
+       the fourth edge after the fall in the ``ctl_clk`` reset cases of
+       ``resets`` and of the overlap sweep.
    * - DR-62
      - Latency of the first access after a ``ctl_clk`` reset. With
        ``ctl_rst_n`` rising between two edges and ``reg_req`` already 1 at

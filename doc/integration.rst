@@ -204,7 +204,8 @@ Reset            Minimum length                  Effect of this reset alone
 ``tx_rst_n[L]``  32 ``tx_clk[L]`` cycles, with   lane *L*'s read side discards its words,
                  ``tx_clk[L]`` running           the other lanes go on
 ``ctl_rst_n``    8 ``ctl_clk`` cycles            ``reg_ack`` is 0, a pending access is
-                                                 abandoned
+                                                 abandoned after the core side has
+                                                 finished it
 ===============  ==============================  =======================================
 
 At power-up, and whenever you apply the resets together, hold all of them

@@ -219,12 +219,14 @@ Case                                                     Outcome
 =======================================================  ========================================================
 ``ctl_rst_n`` in any ``ctl_clk`` cycle of an access,     The reset reaches the port at the third ``ctl_clk``
 from the first edge that sees ``reg_req``                edge after ``ctl_rst_n`` falls, the first edge after
-                                                         the fall counting as the first. ``reg_ack`` is 0 from
-                                                         that edge on. The core side finishes the access, so
-                                                         a write lands, unless a core reset has held it back
-                                                         until that edge. Such an access is abandoned. The
-                                                         next access is served as section Register port
-                                                         gives.
+                                                         the fall counting as the first, and lowers ``reg_ack``
+                                                         there. ``reg_ack`` can still rise at the first or
+                                                         second edge, and the fourth edge and every later one
+                                                         of the reset sample it at 0. The core side finishes
+                                                         the access, so a write lands, unless a core reset
+                                                         has held it back until the third edge. Such an
+                                                         access is abandoned. The next access is served as
+                                                         section Register port gives.
 ``core_rst_n`` in any ``core_clk`` cycle of an access    The access is performed once. When ``core_rst_n``
                                                          falls after the first ``core_clk`` edge that follows
                                                          the ``ctl_clk`` edge sampling ``reg_req`` at 1, it is

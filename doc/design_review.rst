@@ -1041,7 +1041,12 @@ project's checks. In the rows, C is the ``ctl_clk`` edge that first samples
      - The section Register port gives 5 cycles for a request raised in the
        first cycle after the rise and 6 for one already raised at the first
        edge after it. The rule of the third edge covers both.
-     - Not in the bench.
+     - The bench's register task holds every access that starts out of
+       reset and that no reset meets to the rule of the third edge. In the
+       sign-off runs a ``ctl_clk`` reset holds an access back 3 times in
+       ``resets`` and 65 times in each ``resets_all``, each raised in the
+       first cycle after the rise (5 cycles). No run has ``reg_req`` already
+       at 1 at the first edge after the rise, the case of 6 cycles.
    * - DR-63
      - Intake FIFO clear on silicon. The read side clears its pointer only
        while it sees the synchronized write pointer at 0. When

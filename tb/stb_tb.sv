@@ -203,6 +203,8 @@ module stb_tb;
   bit reg_lock = 0;
   bit reg_active_write = 0;
   int reg_access_cycles_max = 0;
+  int reg_latency_checked = 0;
+  int reg_latency_held = 0;
   bit in_ctl_reset = 0;
   bit x_check_on = 0;
   bit peak_watch = 0;
@@ -214,6 +216,12 @@ module stb_tb;
   int rast_quiet_from = -1;
   int rast_quiet_to = -2;
   int ctl_edges = 0;
+  // Edges of the register port's hold-back: the edge at which reg_ack last
+  // fell and the number of ctl_clk edges before ctl_rst_n last rose
+  int ack_fall_edge = -100;
+  int ctl_rise_edges = -100;
+  int ctl_reset_falls = 0;
+  int core_reset_falls = 0;
   int ctl_quiet_from = -1;
   int ctl_quiet_to = -2;
 
@@ -708,12 +716,26 @@ module stb_tb;
       if (reg_ack && !reg_active && !in_ctl_reset && !reg_ack_before)
         fail("reg_ack rose with no request");
     end
+    if (reg_ack_before === 1'b1 && reg_ack === 1'b0)
+      ack_fall_edge = ctl_edges - 1;
     reg_ack_before = reg_ack;
   end
+
+  always @(posedge ctl_rst_n)
+    ctl_rise_edges = ctl_edges;
+  always @(negedge ctl_rst_n)
+    ctl_reset_falls++;
+  always @(negedge core_rst_n)
+    core_reset_falls++;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     int cycles;
+    int base;
+    int take;
+    bit timed;
+    int core_falls;
+    int ctl_falls;
     while (reg_lock)
       @(posedge ctl_clk);
     reg_lock = 1;
@@ -728,6 +750,20 @@ module stb_tb;
     reg_wdata = data;
     reg_active = 1;
     reg_active_write = write;
+    // The port takes the request at the first edge that samples it, but not
+    // before the third edge after reg_ack fell or after ctl_rst_n rose, and
+    // raises reg_ack at the third edge after that, so the fourth samples it.
+    // Only an access with the core out of reset and no reset meeting it is
+    // held to that edge.
+    base = ctl_edges;
+    take = base + 1;
+    if (ack_fall_edge + 3 > take)
+      take = ack_fall_edge + 3;
+    if (ctl_rise_edges + 3 > take)
+      take = ctl_rise_edges + 3;
+    timed = core_rst_n === 1'b1 && ctl_rst_n === 1'b1 && !in_core_reset && !in_ctl_reset;
+    core_falls = core_reset_falls;
+    ctl_falls = ctl_reset_falls;
     cycles = 0;
     do begin
       @(posedge ctl_clk);
@@ -736,6 +772,14 @@ module stb_tb;
     if (cycles >= 400) begin
       fail($sformatf("register access to %02h: no reg_ack", address));
       finish_run();
+    end
+    if (timed && core_falls == core_reset_falls && ctl_falls == ctl_reset_falls) begin
+      reg_latency_checked++;
+      if (take > base + 1)
+        reg_latency_held++;
+      if (base + cycles != take + 4)
+        fail($sformatf("register access to %02h: reg_ack sampled at ctl_clk edge %0d after reg_req rose, expected edge %0d",
+                       address, cycles, take + 4 - base));
     end
     read_data = reg_rdata;
     if (!in_core_reset && cycles > reg_access_cycles_max)
@@ -3251,6 +3295,7 @@ module stb_tb;
     end
     note($sformatf("last word after flash_last: at most %0d tx_clk cycles over %0d flash lanes", worst, checked));
     note($sformatf("register access: at most %0d ctl_clk cycles to reg_ack", reg_access_cycles_max));
+    note($sformatf("register access: %0d held to the edge of reg_ack, %0d of them held back", reg_latency_checked, reg_latency_held));
     note($sformatf("%0d transfers taken, words sent %0d %0d %0d %0d", transfers_taken, words_seen[0], words_seen[1], words_seen[2], words_seen[3]));
   endtask
 

@@ -89,7 +89,7 @@ Top, 33 drc draws          sign-off   -         -         -         -          3
 Lane, port mend, clean     sign-off   +41.5     0         +4.9      0 edges    0      2,742       ``register_reset_mend``
 Top, port mend, clean      sign-off   +34.1     0         +3.4      0          332    2,833       ``register_reset_mend``
 Top, 37 drc draws          sign-off   -         -         -         -          368    -           ``register_reset_mend``
-Top, pending flash edge    sign-off   -         -         -         -          -      -           ``pending_flash_edge``
+Top, handshake edges       sign-off   -         -         -         -          -      -           ``handshake_edges``
 Top, intake clear window   timing     -         -         -         -          -      -           ``intake_clear_window``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 

@@ -91,6 +91,7 @@ Top, port mend, clean      sign-off   +34.1     0         +3.4      0          3
 Top, 37 drc draws          sign-off   -         -         -         -          368    -           ``register_reset_mend``
 Top, handshake edges       sign-off   -         -         -         -          -      -           ``handshake_edges``
 Top, intake clear window   timing     -         -         -         -          -      -           ``intake_clear_window``
+Top, 35 more drc draws     sign-off   -         -         -         -          394    -           ``drc_row_port``
 =========================  =========  ========  ========  ========  =========  =====  ==========  =====================
 
 Synthesis areas are cell areas without the banks. Placement areas are
@@ -100,7 +101,8 @@ is the worst over the corners loaded; the sign-off rows give the fast corner.
 The top's DRC markers (350 on an earlier layout, 190 to 398 a draw on the
 release layout, 164 to 374 on the leaf stitch layout, 172 to 364 on the layout
 of ``fifo_clear``, 180 to 352 on that of ``core_reset_mend``, 180 to 368 on
-that of ``register_reset_mend``, the most in the row) are M4 spacing at the banks' own pin
+that of ``register_reset_mend``, 208 to 394 in its later draws of
+``drc_row_port``, the most in the row) are M4 spacing at the banks' own pin
 edges. The trial rows are builds that the flow does not use. The ECO fault rows give
 the worst setup of the late output case, whose stage stopped as it must.
 ``runs/signoff.csv`` holds the figures that the sign-off command records.
